@@ -1,0 +1,124 @@
+Zerotree decoder interface
+==========================
+
+The decoder takes packets on a 32-bit AXI4-Stream slave and returns decoded blocks on a 64-bit
+AXI4-Stream master. Both streams run on ``clk``. Every output port comes straight from a flop.
+
+Ports
+-----
+
+==================  =====  =====  =====================================================
+port                dir    edge   use
+==================  =====  =====  =====================================================
+``clk``             in     south  clock, 104 MHz in ``func``, 25 MHz in ``shift``
+``rst_n``           in     south  reset, active low, asynchronous
+``s_axis_tdata``    in     west   32-bit packet word
+``s_axis_tvalid``   in     west   word valid
+``s_axis_tlast``    in     west   last word of a packet
+``s_axis_tready``   out    west   word accepted when high together with ``s_axis_tvalid``
+``m_axis_tdata``    out    east   four coefficients
+``m_axis_tuser``    out    east   block tag (bits 23 to 8) and beat index (bits 7 to 0)
+``m_axis_tvalid``   out    east   beat valid
+``m_axis_tlast``    out    east   last beat of a block (beat 255)
+``m_axis_tready``   in     east   beat accepted when high together with ``m_axis_tvalid``
+``irq``             out    north  interrupt
+``err_flags``       out    north  sticky error flags, 4 bits
+``scan_en``         in     south  scan shift enable, 0 in ``func``
+``test_mode``       in     south  test mode, 0 in ``func``
+``scan_in``         in     south  16 scan chain inputs
+``scan_out``        out    south  16 scan chain outputs, 0 while ``scan_en`` is low
+==================  =====  =====  =====================================================
+
+Both streams follow the AXI4-Stream handshake (AMBA AXI4-Stream Protocol Specification, section
+2.2). A transfer takes place on a rising edge of ``clk`` where valid and ready are both high.
+
+Packets
+-------
+
+A packet is a run of words that ends with ``s_axis_tlast``. Bits 31 to 28 of its first word give
+its type.
+
+=====  =============  ======================================================================
+type   packet         layout
+=====  =============  ======================================================================
+1      segment        first word: bits 27 to 12 the block tag, bits 11 to 0 reserved.
+                      Then the payload words of one coded block, up to ``s_axis_tlast``
+2      configuration  one word: bits 27 to 25 levels ``L``, bits 24 to 21 bitplanes ``P``,
+                      bits 20 to 16 lane enables (bit 16 is lane 0), bits 15 to 12 the
+                      truncation field, bits 11 to 0 reserved
+3      scene end      one word, bits 27 to 0 reserved
+other  unknown        any length
+=====  =============  ======================================================================
+
+Reserved bits are ignored. Senders write 0 into them and into the truncation field. The
+truncation field counts the low bitplanes to drop, so 0 means no truncation, and the base
+revision ignores it.
+
+Segment
+  The segment goes whole to one lane, which decodes one block from its payload with the
+  configuration that is in force. A payload shorter than the coder needs is read as if zeros
+  followed it, and payload words left over when the block is decoded are dropped. Neither case
+  changes a flag. A segment whose first word carries ``s_axis_tlast`` has no payload. Its block
+  decodes from zeros and is sent like any other, and flag 2 is set.
+
+Configuration
+  A configuration is a barrier. It takes effect only after every block of every earlier segment
+  has left on the output, and later packets wait behind it. It is accepted when ``L`` is 1 to 5,
+  ``P`` is 1 to 15 and the enables select at least one lane below ``LANES``. An accepted
+  configuration sets ``L``, ``P`` and the enables and clears every flag and ``irq``. A rejected
+  one changes nothing but flag 1. Enable bits at or above ``LANES`` are ignored.
+
+Scene end
+  A scene end is a barrier as well. Once every block of every earlier segment has left, ``irq``
+  rises and stays high until the next accepted configuration or reset.
+
+Unknown packet
+  The packet is dropped through its last word and flag 0 is set.
+
+A configuration or scene-end packet longer than one word takes its fields from the first word.
+The other words are dropped and flag 3 is set.
+
+After reset ``L`` = 5, ``P`` = 15, and every lane below ``LANES`` is enabled, so a segment may be
+the first packet.
+
+Flags and interrupt
+-------------------
+
+====  =======================================================
+flag  set by
+====  =======================================================
+0     a packet of unknown type
+1     a rejected configuration
+2     a segment with no payload
+3     a configuration or scene-end packet longer than one word
+====  =======================================================
+
+Flags are sticky. ``irq`` is high while any flag is set or after a scene end has completed.
+Flags and ``irq`` are cleared by reset and by an accepted configuration, and a flag set in the
+same cycle as that clear stays set.
+
+Output
+------
+
+Each block leaves as 256 beats of four coefficients, in raster order. Beat ``i`` carries row
+``i >> 3`` and columns ``4 (i & 7)`` to ``4 (i & 7) + 3``. Coefficient ``j`` of the beat is in
+``m_axis_tdata`` bits ``16 j + 15`` to ``16 j``, with its sign in the top bit and its magnitude
+below. ``m_axis_tuser`` gives the block's tag and the beat index, and ``m_axis_tlast`` marks beat
+255.
+
+Blocks leave in the order in which lanes finish them, with ties going to the lower lane. Their
+order is therefore free, and a receiver matches blocks by tag. The beats of one block are never
+interleaved with another's, and within a block a beat follows in the cycle after each accepted
+beat. ``m_axis_tvalid`` never falls before its beat is accepted.
+
+Reset
+-----
+
+``rst_n`` must be held low for at least four cycles of ``clk``. Its assertion clears every
+control register at once, and its release is synchronized, so the logic leaves reset two cycles
+after ``rst_n`` rises. ``s_axis_tready`` stays low until then. After reset each lane clears both
+of its banks (512 cycles) before it takes a segment, so the first packet may be accepted at once
+but a segment waits until a lane is free. ``m_axis_tvalid``, ``irq`` and ``err_flags`` are low
+from the assertion of reset until the logic sends or flags something.
+
+In ``shift`` mode ``test_mode`` holds the internal reset released and the memories deselected.
