@@ -52,7 +52,8 @@ other  unknown        any length
 
 Reserved bits are ignored. Senders write 0 into them and into the truncation field. The
 truncation field counts the low bitplanes to drop, so 0 means no truncation, and the base
-revision ignores it.
+revision ignores it. With ``LANES`` = 5 every enable bit names a lane, so only the all-zero mask
+selects no lane.
 
 Segment
   The segment goes whole to one lane, which decodes one block from its payload with the
@@ -75,8 +76,9 @@ Scene end
 Unknown packet
   The packet is dropped through its last word and flag 0 is set.
 
-A configuration or scene-end packet longer than one word takes its fields from the first word.
-The other words are dropped and flag 3 is set.
+A configuration or scene-end packet longer than one word takes its fields from the first word and
+takes effect as usual. The other words are dropped after that, and flag 3 is set, so a long
+configuration that is accepted leaves flag 3 set behind its own clear.
 
 After reset ``L`` = 5, ``P`` = 15, and every lane below ``LANES`` is enabled, so a segment may be
 the first packet.
