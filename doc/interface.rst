@@ -117,8 +117,9 @@ Reset
 -----
 
 ``rst_n`` must be held low for at least four cycles of ``clk``. Its assertion clears every
-control register at once, and its release is synchronized, so the logic leaves reset two cycles
-after ``rst_n`` rises. ``s_axis_tready`` stays low until then. After reset each lane clears both
+control register at once, and its release is synchronized, so the logic leaves reset at the
+second rising edge after ``rst_n`` rises. ``s_axis_tready`` rises at the third rising edge at the
+earliest, so the first word can be accepted at the fourth. After reset each lane clears both
 of its banks (512 cycles) before it takes a segment, so the first packet may be accepted at once
 but a segment waits until a lane is free. ``m_axis_tvalid``, ``irq`` and ``err_flags`` are low
 from the assertion of reset until the logic sends or flags something.
