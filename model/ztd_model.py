@@ -137,9 +137,11 @@ class ArithmeticDecoder:
             bin_value = mps
             self.range = rmps
             self.state[ctx] = NEXT_MPS[s]
+        # The offset register is nine bits wide. Only a corrupt payload brings the offset up to the
+        # range, and the bit shifted out is then dropped as in the decoder.
         while self.range < 256:
             self.range <<= 1
-            self.offset = (self.offset << 1) | self.next_bit()
+            self.offset = ((self.offset << 1) | self.next_bit()) & 0x1FF
         return bin_value
 
 
