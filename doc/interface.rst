@@ -60,7 +60,8 @@ Segment
   configuration that is in force. A payload shorter than the coder needs is read as if zeros
   followed it, and payload words left over when the block is decoded are dropped. Neither case
   changes a flag. A segment whose first word carries ``s_axis_tlast`` has no payload. Its block
-  decodes from zeros and is sent like any other, and flag 2 is set.
+  decodes from zeros, which gives every coefficient 0, and is sent like any other, and flag 2
+  is set.
 
 Configuration
   A configuration is a barrier. It takes effect only after every block of every earlier segment
