@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 2_floorplan
+source $results/floorplan.tcl
+
+# CHANNEL BLOCKAGES
+# The openings between list banks are the mouths of the south gaps. Cells there would take the
+# tracks that the gap's traffic needs, so the global placer keeps out and only legalization may
+# use them.
+for {set column 1} {$column < $lane_count} {incr column} {
+  set west [expr {[lindex $macro_rows [expr {$column - 1}] 4] + $list_w}]
+  set east [lindex $macro_rows $column 4]
+  create_blockage -region [list $west $band_y0 $east [expr {$list_y + $list_h}]] -soft
+}
+
+set_placement_padding -global -left $place_padding -right $place_padding
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# GLOBAL PLACEMENT
+global_placement -skip_io -density $place_density
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -corner_avoidance 0
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -format end -group_path_count 10
+report_design_area
+
+write_stage 3_place
+write_def $results/3_place.def

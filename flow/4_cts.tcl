@@ -1,0 +1,112 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 3_place
+
+# MACRO CLOCK PINS
+# The tree builder gives macros a tree of their own, which reached them 1.5 ns before the
+# registers. Their clock pins are taken off the tree and later hung on register leaves.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    lappend macro_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+# The clk pin sits in the south gap nearest the middle, so the root buffer stands there.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
+
+# Leaves of the ungated tree: nets reached from clk through buffers alone that clock registers.
+set leaves {}
+set front [list [[$block findBTerm clk] getNet]]
+while {[llength $front] > 0} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {__(clkbuf|buf|clkinv|inv)_} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    } elseif {[$master findMTerm SCD] != "NULL"} {
+      set registers 1
+    }
+  }
+  if {$registers} {
+    lappend leaves $net
+  }
+}
+if {[llength $leaves] == 0} {
+  error "the clock tree has no ungated register leaves"
+}
+foreach iterm $macro_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach net $leaves {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [$driver getAvgXY] found dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best == "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  $iterm connect $best
+}
+puts "clock: [llength $macro_clock_pins] macro clock pins on [llength $leaves] ungated register leaves"
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+
+# PORT BUDGETS AFTER THE TREE
+# Port delays count from the mean clock arrival, which only the built tree gives.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+wire_values
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_clock_nets
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -format end -group_path_count 10
+report_design_area
+
+# CLOCK ARRIVALS
+# One line for each clock pin, slow corner, for the insertion and skew report.
+set arrivals [open $results/4_cts_clock.tsv w]
+puts $arrivals "pin\tcell\tarrival_ns"
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0] [get_pins -hierarchical */clk1]] {
+  puts $arrivals "[get_full_name $pin]\t[get_property [$pin instance] ref_name]\t[get_property $pin arrival_max_rise]"
+}
+close $arrivals
+
+write_stage 4_cts

@@ -1,0 +1,23 @@
+# GLOBAL ROUTE USAGE
+# One line for each routing tile and signal layer with its capacity and usage, for the channel map.
+set grid [[ord::get_db_block] getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die [[ord::get_db_block] getDieArea]
+lappend grid_x [$die xMax]
+lappend grid_y [$die yMax]
+set usage_file [open $results/5_route_usage.tsv w]
+puts $usage_file "layer\tx0\ty0\tx1\ty1\tcapacity\tusage"
+foreach layer_name {met1 met2 met3 met4} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
+    set x0 [um [lindex $grid_x $i]]
+    set x1 [um [lindex $grid_x [expr {$i + 1}]]]
+    for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+      puts $usage_file [format "%s\t%.2f\t%.2f\t%.2f\t%.2f\t%d\t%d" $layer_name $x0 \
+        [um [lindex $grid_y $j]] $x1 [um [lindex $grid_y [expr {$j + 1}]]] \
+        [expr {int([$grid getCapacity $layer $i $j])}] [expr {int([$grid getUsage $layer $i $j])}]]
+    }
+  }
+}
+close $usage_file

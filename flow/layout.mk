@@ -1,0 +1,30 @@
+# GDS MERGE
+KLAYOUT_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+KIT_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach macro,$(MACROS),$(KIT)/sky130_sram_macros/gds/$(macro).gds)
+
+$(PNR)/6_final.gds: $(PNR)/6_final.odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd design=$(PNR)/6_final.def -rd out=$@ -rd layer_map=$(KLAYOUT_MAP) \
+		-rd lefs='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)' -rd gds='$(KIT_GDS)' > $(PNR)/logs/gds.log 2>&1 \
+		|| { tail -20 $(PNR)/logs/gds.log; false; }
+
+# PICTURES AND MAPS
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+pictures: $(PNR)/3_place.def
+	mkdir -p $(PNR)/pictures
+	PICTURE_DEF=$(lastword $(wildcard $(PNR)/3_place.def $(PNR)/6_final.def)) PICTURE_POWER=1 PICTURE_WIDTH=2400 \
+		PICTURE_PNG=$(PNR)/pictures/layout.png $(PICTURE_RUN) > $(PNR)/logs/pictures.log 2>&1
+	PICTURE_DEF=$(lastword $(wildcard $(PNR)/3_place.def $(PNR)/6_final.def)) PICTURE_POWER=0 PICTURE_WIDTH=480 \
+		PICTURE_PNG=$(PNR)/pictures/layout_small.png $(PICTURE_RUN) >> $(PNR)/logs/pictures.log 2>&1
+
+.PHONY: pictures
+
+# LAYOUT REPORTS
+# Lane regions and clock arrivals after placement and the tree, the channel map after global route.
+layout-reports: $(PNR)/5_route.odb
+	FLOW_VIEWS=$(FLOW_VIEWS) python3 flow/region_report.py $(PNR)/3_place.def --out $(PNR)/regions.txt
+	python3 flow/clock_report.py $(PNR)/4_cts_clock.tsv --out $(PNR)/clock.txt
+	python3 flow/channel_map.py $(PNR)/5_route_usage.tsv $(PNR)/floorplan.tcl \
+		--table $(PNR)/channel_usage.txt --png $(PNR)/channel_usage.png
+
+.PHONY: layout-reports

@@ -1,0 +1,80 @@
+# KIT
+set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set lib_slow $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set lib_fast $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rc_rules_max $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set coef_master sky130_sram_2kbyte_1rw1r_32x512_8
+set list_master sky130_sram_1kbyte_1rw1r_32x256_8
+set macro_masters [list $coef_master $list_master]
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+set diode_master sky130_fd_sc_hd__diode_2
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set dont_use {*probe* *lpflow*}
+set gcell 6.9                         ;# global route tile, 15 met2 pitches
+
+# FLOORPLAN
+# The specification starts the outline at 55%. At 54.3% the global route overflowed on the
+# horizontal layers of the band, and at 53.0% the block routed clean.
+set target_utilization 0.53
+set aspect_ratio 1.5
+set frozen_spacing ""                 ;# row spacing in um once the outline is frozen, else derived
+set max_die_area 7.0e6
+set core_margin 24.0                  ;# routing channel between core and die edge, at least
+set row_height 2.72
+set site_width 0.46
+set bank_gap_min 120.0
+set end_gap_ratio 1.0                 ;# west and east end regions against the inner gaps
+set halo_x 10.0                       ;# beside macros, where their data pins face the gaps
+set halo_y 15.0                       ;# above and below macros
+set list_strip [expr {2 * $halo_y}]   ;# under each list bank: two halos and no rows
+set channel_min 60.0                  ;# east-west channel above the list banks
+set bank_patterns {bank0 {g_bank\\?\[0\\?\]} bank1 {g_bank\\?\[1\\?\]} list {\.u_list\.}}
+set lane_pattern {\\?\[([0-9]+)\\?\]}  ;# first index in the path, escaped or not
+set edge_offset_goal 1.0              ;# bank edges this far past a routing tile line
+
+# POWER GRID
+set strap_k {6 7 8 9 10}              ;# choices of k in ring span = (k + 1/2) P
+set met5_width 4.0
+set met4_width 1.6
+set met4_pitch_goal 45.0
+set met4_face_keepout 12.0
+set rail_width 0.48
+set strap_fit 1.0                     ;# strap centre to ring strip, at most; the strap still covers it
+
+# PINS
+set pin_depth 1.0
+set pin_hor_layer met3
+set pin_ver_layer met2
+
+# SCAN
+set scan_chains 16
+set scan_balance 0.05
+set scan_column_width 20.0
+set scan_and sky130_fd_sc_hd__and2_1
+set sync_first_stage {u_reset_sync\.meta_q}
+
+# PLACEMENT
+set place_density 0.62
+set place_padding 1
+set hold_margin 0.10
+set slew_margin 20
+set cap_margin 20
+
+# CLOCK TREE
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_cluster_size 24
+set cts_cluster_diameter 60
+
+# ROUTING
+set signal_layers met1-met4
+set clock_layers met3-met4
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.25 met4 0.15}
+set antenna_iterations 5
+set antenna_margin 30
+set drt_iterations 64
