@@ -118,9 +118,10 @@ Reset
 -----
 
 ``rst_n`` must be held low for at least four cycles of ``clk``. Its assertion clears every
-control register at once, and its release is synchronized, so the logic leaves reset at the
-second rising edge after ``rst_n`` rises. ``s_axis_tready`` rises at the third rising edge at the
-earliest, so the first word can be accepted at the fourth. After reset each lane clears both
+control register at once. Its release passes the two-flop synchronizer and one local stage
+flop in each region, so the logic leaves reset at the third rising edge after ``rst_n`` rises.
+``s_axis_tready`` rises at the fourth rising edge at the earliest, so the first word can be
+accepted at the fifth. After reset each lane clears both
 of its banks (512 cycles) before it takes a segment, so the first packet may be accepted at once
 but a segment waits until a lane is free. ``m_axis_tvalid``, ``irq`` and ``err_flags`` are low
 from the assertion of reset until the logic sends or flags something.

@@ -39,6 +39,25 @@ module zerotree_decoder #(
     .rst_sync_n (rst_sync_n)
   );
 
+  // The synchronized reset reaches each region through a local stage flop, so that the long
+  // run across the die is one recovery path to a few flops and every wide reset tree stays local.
+  logic rst_west_n;
+  logic rst_east_n;
+
+  ztd_reset_stage u_reset_west (
+    .clk         (clk),
+    .rst_sync_n  (rst_sync_n),
+    .test_mode   (test_mode),
+    .rst_local_n (rst_west_n)
+  );
+
+  ztd_reset_stage u_reset_east (
+    .clk         (clk),
+    .rst_sync_n  (rst_sync_n),
+    .test_mode   (test_mode),
+    .rst_local_n (rst_east_n)
+  );
+
   // INPUT STAGE
   logic        word_valid;
   logic [31:0] word_data;
@@ -47,7 +66,7 @@ module zerotree_decoder #(
 
   ztd_input_skid u_input_skid (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (rst_west_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -73,7 +92,7 @@ module zerotree_decoder #(
     .LANES (LANES)
   ) u_parser (
     .clk             (clk),
-    .rst_n           (rst_sync_n),
+    .rst_n           (rst_west_n),
     .in_valid        (word_valid),
     .in_data         (word_data),
     .in_last         (word_last),
@@ -104,7 +123,7 @@ module zerotree_decoder #(
     .LANES (LANES)
   ) u_dispatcher (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (rst_west_n),
     .seg_valid   (seg_valid),
     .seg_data    (seg_data),
     .seg_last    (seg_last),
@@ -129,11 +148,20 @@ module zerotree_decoder #(
   logic [LANES-1:0][63:0] drain_data;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic rst_lane_n;
+
+    ztd_reset_stage u_reset_stage (
+      .clk         (clk),
+      .rst_sync_n  (rst_sync_n),
+      .test_mode   (test_mode),
+      .rst_local_n (rst_lane_n)
+    );
+
     ztd_lane #(
       .LANE (k)
     ) u_lane (
       .clk         (clk),
-      .rst_n       (rst_sync_n),
+      .rst_n       (rst_lane_n),
       .scan_en     (scan_en),
       .test_mode   (test_mode),
       .cfg_levels  (cfg_levels),
@@ -161,7 +189,7 @@ module zerotree_decoder #(
     .LANES (LANES)
   ) u_merger (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (rst_east_n),
     .scan_en       (scan_en),
     .done_valid    (done_valid),
     .done_tag      (done_tag),
