@@ -1,0 +1,261 @@
+TOP := zerotree_decoder
+BUILD ?= build
+THREADS ?= 4
+LANES ?= 5
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+SYNTH := $(BUILD)/synth
+PNR := $(BUILD)/pnr
+VIEWS := $(BUILD)/views
+STAMPS := $(BUILD)/stamps
+SIGNOFF_OUT := $(BUILD)/signoff
+
+# DESIGN
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+SDC := constraints/$(TOP).sdc
+
+# KIT
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+LIB_SLOW := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane
+TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LIBS := $(foreach macro,$(MACROS),$(VIEWS)/$(macro)_TT_1p8V_25C.lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(VIEWS)/$(macro).lef)
+
+# Flops are kept to those whose mux-D twin the scan swap takes (dfxtp, dfrtp, dfstp). Plain latch
+# clock gates are barred, so that every gate has a test enable.
+DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
+	sky130_fd_sc_hd__dl* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sed* \
+	sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfsbp_* sky130_fd_sc_hd__dfbb* \
+	sky130_fd_sc_hd__dfrtn_*
+CLOCK_GATE := sky130_fd_sc_hd__sdlclkp_4
+
+# FLOW
+# The stage scripts read these.
+export FLOW_VIEWS := $(abspath $(VIEWS))
+export FLOW_RESULTS := $(abspath $(PNR))
+export FLOW_SDC := $(abspath $(SYNTH)/$(TOP).sdc)
+export FLOW_NETLIST := $(abspath $(SYNTH)/$(TOP).v)
+export FLOW_THREADS := $(THREADS)
+
+STAGES := 2_floorplan 3_place 4_cts 5_route 6_final
+FLOW_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(wildcard flow/*.tcl flow/*.py))
+
+include tools/tools.mk
+-include tools/pnr.mk tools/dft.mk
+
+.PHONY: all synth macro-views views route-check floorplan place cts route final gds early eqcheck bench test signoff \
+	scan-test reset-test \
+	validate ci FORCE
+.DELETE_ON_ERROR:
+
+all: route
+
+# STAMPS
+# A stage is redone when the content of its inputs or settings changes, never for a date alone.
+$(STAMPS)/views.hash: FORCE
+	@python3 scripts/stamp.py $@ flow/macro_views.py
+
+$(STAMPS)/synth.hash: FORCE $(VIEWS)/done
+	@python3 scripts/stamp.py $@ $(RTL) $(SDC) tools/synth.tcl scripts/gate_test_enable.py \
+		$(MACRO_LIBS) $(MACRO_LEFS) --text "$(SYNTH_RUN)"
+
+$(STAMPS)/2_floorplan.hash: FORCE $(SYNTH)/$(TOP).v
+	@python3 scripts/stamp.py $@ flow/2_floorplan.tcl $(FLOW_SHARED) $(SYNTH)/$(TOP).v $(SYNTH)/$(TOP).sdc \
+		$(MACRO_LIBS) $(MACRO_LEFS)
+
+$(STAMPS)/3_place.hash: FORCE $(PNR)/2_floorplan.odb
+	@python3 scripts/stamp.py $@ flow/3_place.tcl $(FLOW_SHARED) $(PNR)/2_floorplan.odb $(SYNTH)/$(TOP).sdc
+
+$(STAMPS)/4_cts.hash: FORCE $(PNR)/3_place.odb
+	@python3 scripts/stamp.py $@ flow/4_cts.tcl $(FLOW_SHARED) $(PNR)/3_place.odb $(SYNTH)/$(TOP).sdc
+
+$(STAMPS)/5_route.hash: FORCE $(PNR)/4_cts.odb
+	@python3 scripts/stamp.py $@ flow/5_route.tcl $(FLOW_SHARED) $(PNR)/4_cts.odb $(SYNTH)/$(TOP).sdc
+
+$(STAMPS)/6_final.hash: FORCE $(PNR)/5_route.odb
+	@python3 scripts/stamp.py $@ flow/6_final.tcl $(FLOW_SHARED) $(PNR)/5_route.odb $(SYNTH)/$(TOP).sdc
+
+# SRAM VIEWS
+macro-views: $(VIEWS)/done
+
+$(VIEWS)/done: $(STAMPS)/views.hash
+	python3 flow/macro_views.py --out $(VIEWS)
+	touch $@
+
+# SYNTHESIS
+synth: $(SYNTH)/$(TOP).v
+
+$(SYNTH)/$(TOP).v: $(STAMPS)/synth.hash
+	rm -rf $(SYNTH)
+	mkdir -p $(SYNTH)
+	$(SYNTH_RUN) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; false; }
+	python3 scripts/gate_test_enable.py $(SYNTH)/gates.v $(SYNTH)/tied.v >> $(SYNTH)/synth.log
+	tail -1 $(SYNTH)/synth.log
+	cp $(SDC) $(SYNTH)/$(TOP).sdc
+	mv $(SYNTH)/tied.v $@
+	@grep -h "^cells\|^registers\|^area\|^worst slack\|^total negative" $(SYNTH)/results.rpt
+
+$(SYNTH)/$(TOP).sdc: $(SYNTH)/$(TOP).v
+
+# PLACE AND ROUTE
+# tools/pnr.mk gives PNR_RUN, the command that runs one stage script, and the GDS rule.
+floorplan: $(PNR)/2_floorplan.odb
+place: $(PNR)/3_place.odb
+cts: $(PNR)/4_cts.odb
+route: $(PNR)/5_route.odb
+final: $(PNR)/6_final.odb
+gds: $(PNR)/6_final.gds
+
+$(PNR)/%.odb: $(STAMPS)/%.hash
+	mkdir -p $(PNR)/logs
+	$(call PNR_RUN,flow/$*.tcl,$(PNR)/logs/$*.log)
+
+$(PNR)/3_place.def: $(PNR)/3_place.odb
+
+# ROUTED DESIGN CHECK
+# Slack at both corners from extracted wires, opens and the router's markers, less what
+# signoff/pending lists.
+route-check: $(PNR)/5_route.odb
+	rm -rf $(PNR)/route_check
+	$(ROUTE_CHECK_RUN) > $(PNR)/logs/route_check.log 2>&1 || { tail -20 $(PNR)/logs/route_check.log; false; }
+	python3 scripts/flow_gate.py $(PNR)/route_check/figures.txt $(PNR)/5_route_drc.rpt
+
+# EQUIVALENCE
+# The netlist is that of the last stage that the flow reached, unless NETLIST names one.
+EQ_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
+LAST_STAGE = $(lastword $(basename $(notdir $(wildcard $(addprefix $(PNR)/,$(addsuffix .odb,$(STAGES)))))))
+NETLIST ?= $(if $(LAST_STAGE),$(PNR)/$(LAST_STAGE)_logic.v,$(SYNTH)/$(TOP).v)
+
+$(PNR)/%_logic.v: $(PNR)/%.odb
+	$(NETLIST_RUN) > $(PNR)/logs/$*_netlist.log 2>&1 || { tail -20 $(PNR)/logs/$*_netlist.log; false; }
+
+eqcheck: $(SYNTH)/$(TOP).v $(NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(EQ_REF) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; false; }
+	python3 scripts/drop_ports.py $(SYNTH)/$(TOP).v $(EQ_DIR)/in/synth.v --top $(TOP) scan_out
+	cp -r $(SYNTH)/hints $(EQ_DIR)/in/hints
+	cp $(LIB_SLOW) $(EQ_DIR)/in/cells.lib
+	cp $(word 1,$(MACRO_LIBS)) $(EQ_DIR)/in/coef.lib
+	cp $(word 2,$(MACRO_LIBS)) $(EQ_DIR)/in/list.lib
+	cp tools/eqcheck.yaml $(EQ_DIR)/rtl.yaml
+	cp tools/eqcheck_layout.yaml $(EQ_DIR)/layout.yaml
+	@echo "equivalence of the synthesized netlist to the RTL"
+	$(call EQ_RUN,rtl.yaml)
+ifneq ($(NETLIST),$(SYNTH)/$(TOP).v)
+	python3 scripts/drop_ports.py $(NETLIST) $(EQ_DIR)/in/net.v --top $(TOP) scan_out
+	@echo "equivalence of $(NETLIST) to the synthesized netlist"
+	$(call EQ_RUN,layout.yaml)
+endif
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist and constraints, with Liberty and SPEF for each corner.
+HANDOFF := $(BUILD)/handoff
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+corner_role = $(if $(filter ss_%,$(1)),slow,$(if $(filter ff_%,$(1)),fast,typical))
+corner_rc = $(if $(filter ss_%,$(1)),max,$(if $(filter ff_%,$(1)),min,nom))
+
+views: $(PNR)/6_final.odb $(PNR)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(foreach corner,$(CORNERS),$(call VIEWS_RUN,$(corner)) > $(HANDOFF)/views_$(corner).log 2>&1 || \
+		{ tail -20 $(HANDOFF)/views_$(corner).log; false; }$(newline))
+	cp $(PNR)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(SDC) $(HANDOFF)/$(TOP).sdc
+
+define newline
+
+
+endef
+
+# SIGN-OFF
+validate:
+	$(SIGNOFF_VALIDATE) signoff/$(TOP).toml
+
+early: $(PNR)/3_place.def $(VIEWS)/done
+	$(SIGNOFF_RUN) --early $(PNR)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# The whole run from a clean checkout: every stage to GDS, the sign-off command, then the
+# project's own checks.
+signoff: $(PNR)/6_final.gds $(VIEWS)/done
+	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/full
+	$(MAKE) test scan-test reset-test
+
+# SCAN AND RESET
+# Shift through every chain of the last stage netlist, and a four-state reset check of the RTL and
+# of that netlist.
+scan-test: $(NETLIST)
+	python3 scripts/scan/scan_shift.py $(NETLIST) --work $(BUILD)/scan --simulator "$(SCAN_SIM)"
+
+reset-test: $(NETLIST)
+	python3 scripts/scan/reset_check.py --rtl --work $(BUILD)/reset_rtl --simulator "$(RESET_SIM)"
+	python3 scripts/scan/reset_check.py --netlist $(NETLIST) --work $(BUILD)/reset_netlist --simulator "$(RESET_SIM)"
+
+# SIMULATION
+bench:
+	@mkdir -p $(BUILD)
+	@for run in $(BENCH_RUNS); do \
+		log=$(BUILD)/bench_$$(echo $$run | tr -d '+=,').log; \
+		echo "bench run $$run"; \
+		$(SIM_RUN) $$(echo $$run | tr ',' ' ') > $$log 2>&1; \
+		grep -E "^(BENCH|FIGURE)" $$log; \
+		grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log || exit 1; \
+	done
+
+# Unit and scan tests keep their own makefiles under tests/.
+test: bench
+	@for dir in $(dir $(wildcard tests/*/Makefile)); do $(MAKE) -C $$dir || exit 1; done
+
+# CI
+# Each step runs even when an earlier one failed, so the summary shows every result.
+CI_STEPS := validate signoff-function flow eqcheck early floorplan-check power-sources
+
+ci:
+	@rm -f $(BUILD)/ci_summary.txt; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory ci-$$step; then \
+			passed=$$((passed + 1)); echo "PASS $$step"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL $$step"; \
+		fi; \
+	done; \
+	mkdir -p $(BUILD); \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci_summary.txt; \
+	test $$failed -eq 0
+
+.PHONY: ci-validate ci-signoff-function ci-flow ci-eqcheck ci-early ci-floorplan-check ci-power-sources
+
+ci-validate: validate
+
+ci-signoff-function:
+	$(SIGNOFF_RUN) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+ci-flow:
+	$(MAKE) route
+	$(MAKE) route-check
+
+ci-eqcheck:
+	$(MAKE) eqcheck
+
+ci-early:
+	$(MAKE) early
+
+ci-floorplan-check: $(PNR)/3_place.def
+	python3 $(FLOORPLAN_CHECK) $(PNR)/3_place.def
+
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+FLOORPLAN_CHECK ?= flow/check_targets.py
+
+# The sign-off feed points must be the floorplan's own.
+ci-power-sources: $(PNR)/2_floorplan.odb
+	python3 scripts/check_power_sources.py $(PNR)/power_sources.toml signoff/$(TOP).toml
+
+FORCE:
