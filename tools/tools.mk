@@ -1,0 +1,45 @@
+# SYNTHESIS
+SYNTH_RUN = env SYNTH_OUT='$(SYNTH)' SYNTH_TOP='$(TOP)' SYNTH_THREADS='$(THREADS)' \
+	SYNTH_LIBS='$(LIB_SLOW) $(MACRO_LIBS)' SYNTH_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)' \
+	DONT_USE='$(DONT_USE)' CLOCK_GATE='$(CLOCK_GATE)' SYNTH_PARAMS='LANES=$(LANES)' \
+	SYNTH_FILES='$(RTL)' SYNTH_SDC='$(SDC)' SYNTH_SDC_DIR='$(SIGNOFF_HOME)' \
+	gatesyn tools/synth.tcl
+
+# EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its working folder, so it runs in the real
+# folder with its inputs one level below. Scan outputs are taken off both sides and scan_en is held
+# low, so the proof covers the functional mode. A layout netlist is proved against the synthesized
+# one, register by register, which is far quicker than against the RTL.
+EQ_REF = gatesyn ref --top $(TOP) -G LANES=$(LANES) --lib $(LIB_SLOW) $(addprefix --lib ,$(MACRO_LIBS)) \
+	--remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL)
+EQ_RUN = cd $(EQ_DIR) && eqcheck --config $(1)
+NETLIST_RUN = env NETLIST_ODB='$<' NETLIST_OUT='$@' NETLIST_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)' \
+	laypnr -threads $(THREADS) -no_splash -exit tools/write_netlist.tcl
+
+# HAND-OFF VIEWS
+# The view's constraints leave out the port drivers, which the timing model would otherwise
+# count into every arc.
+VIEWS_RUN = env VIEWS_OUT='$(HANDOFF)' VIEWS_TOP='$(TOP)' VIEWS_CORNER='$(1)' VIEWS_ROLE='$(call corner_role,$(1))' \
+	VIEWS_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)' \
+	VIEWS_LIBS='$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)' \
+	VIEWS_ODB='$(PNR)/6_final.odb' VIEWS_SDC='$(SDC)' SDC_MODE=func SDC_VIEW=1 \
+	VIEWS_RC_RULES='$(RC_RULES)/rules.openrcx.sky130A.$(call corner_rc,$(1)).calibre' \
+	laypnr -threads $(THREADS) -exit tools/views.tcl
+
+# ROUTED DESIGN CHECK
+ROUTE_CHECK_RUN = env CHECK_OUT='$(PNR)/route_check' CHECK_ODB='$(PNR)/5_route.odb' CHECK_SDC='$(SYNTH)/$(TOP).sdc' \
+	CHECK_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)' \
+	CHECK_SLOW_LIBS='$(LIB_SLOW) $(MACRO_LIBS)' CHECK_FAST_LIBS='$(LIB_FAST) $(MACRO_LIBS)' \
+	CHECK_RC_MAX='$(RC_RULES)/rules.openrcx.sky130A.max.calibre' CHECK_RC_MIN='$(RC_RULES)/rules.openrcx.sky130A.min.calibre' \
+	laypnr -threads $(THREADS) -no_splash -exit tools/route_check.tcl
+
+# SIMULATOR
+# Kit cells in the RTL (clock gates) take the kit's functional models.
+SIM_RUN = poppy sim --threads $(THREADS) -DFUNCTIONAL -DUNIT_DELAY= \
+	-v $(KIT)/sky130_fd_sc_hd/verilog/primitives.v -v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+	--top $(BENCH_TOP) $(RTL) $(BENCH_FILES)
+
+# SIGN-OFF
+SIGNOFF_HOME = /opt/signoff
+SIGNOFF_RUN = signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) -D views=$(VIEWS)
+SIGNOFF_VALIDATE = signoff validate
