@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # NETLIST
 read_verilog $::env(FLOW_NETLIST)
 link_design zerotree_decoder
-read_sdc $::env(FLOW_SDC)
+read_constraints
 wire_values
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -24,6 +24,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# PORT BUFFERS
+# Every port, the scan outputs' AND gates included, gets a buffer of its own at its pin.
+buffer_ports
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -54,6 +54,12 @@ while {[llength $front] > 0} {
 if {[llength $leaves] == 0} {
   error "the clock tree has no ungated register leaves"
 }
+
+# Each macro clock pin gets a buffer of its own beside it, fed from the input of the nearest
+# leaf driver. Hung on the leaf net itself, the macro pins loaded one leaf to over 1 ns of slew
+# and made the registers on it late.
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set count 0
 foreach iterm $macro_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -63,28 +69,43 @@ foreach iterm $macro_clock_pins {
         lassign [$driver getAvgXY] found dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best == "" || $distance < $best_distance} {
-          set best $net
+          set best $driver
           set best_distance $distance
         }
       }
     }
   }
-  $iterm connect $best
+  set feed ""
+  foreach input [[$best getInst] getITerms] {
+    if {[$input isInputSignal] && [$input getNet] != "NULL"} {
+      set feed [$input getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$count]
+  set net [odb::dbNet_create $block macro_clock_net_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr count
 }
-puts "clock: [llength $macro_clock_pins] macro clock pins on [llength $leaves] ungated register leaves"
+puts "clock: [llength $macro_clock_pins] macro clock pins buffered beside the nearest of [llength $leaves] ungated register leaves"
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean clock arrival, which only the built tree gives.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 wire_values
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_clock_nets
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -14,6 +14,7 @@ source [file join [file dirname [info script]] channel_usage.tcl]
 # REPAIR ON GLOBAL WIRES
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_master -left 1 -right 1
@@ -21,7 +22,9 @@ detailed_placement
 global_route -end_incremental
 
 # ANTENNAS
-repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_margin
+# The repair also adds repeaters and load gates on long nets, after the last timing repair here.
+# The final stage repairs the slews and delays that they leave, on extracted wires.
+repair_antennas $diode_master -ratio_margin $antenna_margin
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -5,6 +5,8 @@ set cell_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 set lib_slow $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set lib_fast $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set rc_rules_max $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules_min $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}   ;# ohms per cut
 set coef_master sky130_sram_2kbyte_1rw1r_32x512_8
 set list_master sky130_sram_1kbyte_1rw1r_32x256_8
 set macro_masters [list $coef_master $list_master]
@@ -58,6 +60,9 @@ set scan_column_width 20.0
 set scan_and sky130_fd_sc_hd__and2_1
 set sync_first_stage {u_reset_sync\.meta_q}
 
+# TIMING
+set constant_test_ports {scan_en test_mode}   ;# held by case analysis in both sign-off modes
+
 # PLACEMENT
 set place_density 0.62
 set place_padding 1
@@ -70,11 +75,11 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_cluster_size 24
 set cts_cluster_diameter 60
+set macro_clock_buffer sky130_fd_sc_hd__clkbuf_8
 
 # ROUTING
 set signal_layers met1-met4
 set clock_layers met3-met4
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.25 met4 0.15}
-set antenna_iterations 5
 set antenna_margin 30
 set drt_iterations 64

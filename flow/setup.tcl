@@ -19,19 +19,31 @@ foreach master $macro_masters {
   read_liberty -corner fast $views/${master}_TT_1p8V_25C.lib
 }
 
+# The flow times both modes at once with the test controls free. Sign-off holds them constant
+# in each mode, so their setup paths exist only here. Left in, they reach the clock gates'
+# enables late and set the worst slack, and the repairs give up before the real paths.
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  set_false_path -setup -from [get_ports $::constant_test_ports]
+}
+
 proc load_stage {name {tree_built 0}} {
   read_db $::results/$name.odb
   set ::clock_tree_built $tree_built
-  read_sdc $::env(FLOW_SDC)
+  read_constraints
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
   wire_values
 }
 
+# Estimates follow the extraction rules of the slow corner, and the cuts take the kit's
+# resistances, so that repairs see the wires as the routed extraction will.
 proc wire_values {} {
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met3
+  set_extraction_rules_file $::rc_rules_max
+  foreach {layer ohms} $::cut_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   set_dont_use $::dont_use
 }
 
@@ -51,6 +63,16 @@ proc snap {value grid {direction nearest}} {
     default { set steps [expr {round($steps)}] }
   }
   return [expr {round($steps * $grid / 0.005) * 0.005}]
+}
+
+# Timing on extracted wires, max rules at the slow corner and min rules at the fast one.
+proc extracted_timing {name} {
+  extract_parasitics -ext_model_file $::rc_rules_max
+  write_spef $::results/${name}_slow.spef
+  extract_parasitics -ext_model_file $::rc_rules_min
+  write_spef $::results/${name}_fast.spef
+  read_spef -corner slow $::results/${name}_slow.spef
+  read_spef -corner fast $::results/${name}_fast.spef
 }
 
 proc write_stage {name} {
