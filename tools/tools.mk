@@ -10,9 +10,15 @@ SYNTH_RUN = env SYNTH_OUT='$(SYNTH)' SYNTH_TOP='$(TOP)' SYNTH_THREADS='$(THREADS
 # folder with its inputs one level below. Scan outputs are taken off both sides and scan_en is held
 # low, so the proof covers the functional mode. A layout netlist is proved against the synthesized
 # one, register by register, which is far quicker than against the RTL.
+# The layout job runs with eqcheck's control rule off. Scan, added after synthesis, gives
+# registers a new reader on the next flop's scan input, which the rule refuses although scan_en
+# is held at 0. Glitches on clocks and resets are then not looked for here. Sign-off's crossings
+# check covers the clock and reset structure of the final netlist.
 EQ_REF = gatesyn ref --top $(TOP) -G LANES=$(LANES) --lib $(LIB_SLOW) $(addprefix --lib ,$(MACRO_LIBS)) \
 	--remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL)
 EQ_RUN = cd $(EQ_DIR) && eqcheck --config $(1)
+EQ_JOB_RTL = tools/eqcheck.yaml
+EQ_JOB_LAYOUT = tools/eqcheck_layout.yaml
 NETLIST_RUN = env NETLIST_ODB='$<' NETLIST_OUT='$@' NETLIST_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)' \
 	laypnr -threads $(THREADS) -no_splash -exit tools/write_netlist.tcl
 
