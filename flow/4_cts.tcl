@@ -4,7 +4,8 @@ load_stage 3_place
 
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, which reached them 1.5 ns before the
-# registers. Their clock pins are taken off the tree and later hung on register leaves.
+# registers. Their clock pins are taken off the tree and later hung on register leaves of the
+# same clock net, which is the lane's gated clock, so that the logic stays the same.
 set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -13,7 +14,7 @@ foreach inst [$block getInsts] {
   }
   foreach pin {clk0 clk1} {
     set iterm [$inst findITerm $pin]
-    lappend macro_clock_pins $iterm
+    lappend macro_clock_pins [list $iterm [$iterm getNet]]
     $iterm disconnect
   }
 }
@@ -25,34 +26,34 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
 
-# Leaves of the ungated tree: nets reached from clk through buffers alone that clock registers.
-set leaves {}
-set front [list [[$block findBTerm clk] getNet]]
-while {[llength $front] > 0} {
-  set net [lindex $front 0]
-  set front [lrange $front 1 end]
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {__(clkbuf|buf|clkinv|inv)_} [$master getName]]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
-          lappend front [$output getNet]
-        }
+# Register leaves below a clock net: nets reached from it through buffers alone.
+proc register_leaves {root} {
+  set leaves {}
+  set front [list $root]
+  while {[llength $front] > 0} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
       }
-    } elseif {[$master findMTerm SCD] != "NULL"} {
-      set registers 1
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {__(clkbuf|buf|clkinv|inv)_} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+            lappend front [$output getNet]
+          }
+        }
+      } elseif {[$master findMTerm SCD] != "NULL"} {
+        set registers 1
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
     }
   }
-  if {$registers} {
-    lappend leaves $net
-  }
-}
-if {[llength $leaves] == 0} {
-  error "the clock tree has no ungated register leaves"
+  return $leaves
 }
 
 # Each macro clock pin gets a buffer of its own beside it, fed from the input of the nearest
@@ -60,7 +61,12 @@ if {[llength $leaves] == 0} {
 # and made the registers on it late.
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set count 0
-foreach iterm $macro_clock_pins {
+foreach pair $macro_clock_pins {
+  lassign $pair iterm root
+  set leaves [register_leaves $root]
+  if {[llength $leaves] == 0} {
+    error "clock net [$root getName] of [[$iterm getInst] getName] has no register leaves"
+  }
   lassign [$iterm getAvgXY] found x y
   set best ""
   foreach net $leaves {
@@ -91,7 +97,7 @@ foreach iterm $macro_clock_pins {
   $buffer setPlacementStatus PLACED
   incr count
 }
-puts "clock: [llength $macro_clock_pins] macro clock pins buffered beside the nearest of [llength $leaves] ungated register leaves"
+puts "clock: [llength $macro_clock_pins] macro clock pins buffered beside the nearest register leaf of their own clock net"
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 
