@@ -130,7 +130,7 @@ route-check: $(PNR)/5_route.odb
 
 # EQUIVALENCE
 # The netlist is that of the last stage that the flow reached, unless NETLIST names one.
-EQ_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
+EQ_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence
 LAST_STAGE = $(lastword $(basename $(notdir $(wildcard $(addprefix $(PNR)/,$(addsuffix .odb,$(STAGES)))))))
 NETLIST ?= $(if $(LAST_STAGE),$(PNR)/$(LAST_STAGE)_logic.v,$(SYNTH)/$(TOP).v)
 
@@ -146,8 +146,8 @@ eqcheck: $(SYNTH)/$(TOP).v $(NETLIST)
 	cp $(LIB_SLOW) $(EQ_DIR)/in/cells.lib
 	cp $(word 1,$(MACRO_LIBS)) $(EQ_DIR)/in/coef.lib
 	cp $(word 2,$(MACRO_LIBS)) $(EQ_DIR)/in/list.lib
-	cp tools/eqcheck.yaml $(EQ_DIR)/rtl.yaml
-	cp tools/eqcheck_layout.yaml $(EQ_DIR)/layout.yaml
+	cp $(EQ_JOB_RTL) $(EQ_DIR)/rtl.yaml
+	cp $(EQ_JOB_LAYOUT) $(EQ_DIR)/layout.yaml
 	@echo "equivalence of the synthesized netlist to the RTL"
 	$(call EQ_RUN,rtl.yaml)
 ifneq ($(NETLIST),$(SYNTH)/$(TOP).v)
