@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the requirements, working concrete cases
 through it and recomputing its budgets. A second reading added the cases R-1 to R-5. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or run that covers it. A row
-whose cover is not yet run says so.
+whose cover is not yet run says so. Every bench run named below passes on the RTL and in the gate
+simulation of the first whole sign-off run (R05).
 
 Findings
 --------
@@ -24,7 +25,7 @@ Findings
      - high
      - 64-word design segments and a 64-word FIFO in each lane. Longer segments stay legal at a
        lower rate.
-     - bench runs ``test=workload`` (rate) and ``test=long`` (segments of over 64 words)
+     - bench runs ``test=workload`` (93.7%) and ``test=long`` (segments of over 64 words), pass
    * - DR-2
      - Eight output credits are fewer than the 9 to 13 cycle issue loop from the westmost lane, so a
        block from lane 0 has gaps while ``m_axis_tready`` is high.
@@ -38,7 +39,8 @@ Findings
      - high
      - Split sets have their children tested at once in the same plane, depth first. The model checks
        the full-bitplane round trip.
-     - ``model/test_model.py`` round trip over every ``L``; bench run ``test=single_root``
+     - ``model/test_model.py`` round trip over every ``L``, seen to fail on the late order; bench
+       run ``test=single_root``, pass
    * - DR-4
      - A split appends four sets through the list bank's single write port, so busy blocks lose about
        192 cycles.
@@ -62,29 +64,33 @@ Findings
      - A configuration that enables no existing lane stops the stream for good with no flag.
      - medium
      - Such a configuration is rejected with flag 1 and the old enables stay.
-     - bench run ``test=errors``
+     - bench run ``test=errors``, pass. With five lanes every enable bit names a lane, so only
+       the all-zero mask is tested
    * - DR-8
      - Truncation that gates the shared port-0 write enable also stops the clear of the other bank.
      - medium
      - Separate registered decode and clear write enables beside each macro.
-     - ECO test that truncates while the other bank clears (with the late change)
+     - not built yet: the ECO test that truncates while the other bank clears
    * - DR-9
      - Rotated banks have their met4 ring strips parallel to the met5 straps, so most would keep an
        unconnected vccd1.
      - high
      - Strap pitch and bank rows chosen together so that straps land on the ring strips.
-     - sign-off ``grid`` and ``macros``; CI's unconnected-supply check on the placed layout
+     - sign-off ``grid`` and ``macros`` pass in R05; the floorplan stage fails when a strap misses
+       a ring strip
    * - DR-10
      - The decoder loop in series is 9.0 to 9.5 ns at ss against about 8.6 ns.
      - high
      - Next-decision candidates registered with their LPS ranges and shifts, so the loop is a select,
        one addition, the shift and the write-back mux.
-     - placed timing of the loop at ss, in runs/
+     - R05: the worst paths at ss are in the walker and the bit buffer, and the decoder loop is not
+       among the paths listed; a report of the loop itself is still to be kept
    * - DR-11
      - A lane needs about 255,000 um2 at 55%, and its band slice holds only about 120,000 um2.
      - medium
      - A lane's region is its band slice plus its gaps, with cell and track budgets.
-     - per-region utilization and the global-route usage map of the first placement, in runs/
+     - R05: region utilization 58.8 to 67.0% and the channel usage map; the 55% start is still
+       open (R02)
    * - R-1
      - After truncation, or with a damaged segment, a lane needs more or fewer words than its segment
        has, and can wait for words that never come.
@@ -106,7 +112,8 @@ Findings
      - Budgets count from the mean clock arrival at the registers, as the limits require. The
        integration notes give the measured insertion delay of the port registers, which the chip's tree
        must match at the storage controller.
-     - clock report of the routed layout (insertion delay of the port registers), in runs/
+     - still open: R05 gives a mean latency of 5.74 ns at ss and a port skew of 2.40 ns, which
+       must shrink before the figure goes into the integration notes
    * - R-4
      - A segment, or a rejected configuration, as the first packet after reset stops the stream when
        the enables reset to zero.
@@ -118,4 +125,4 @@ Findings
      - medium
      - The field counts the low planes dropped, 0 means none, and senders write 0 in the base
        revision.
-     - interface document; ECO test with the field at 0 and at 1
+     - interface document; not built yet: the ECO test with the field at 0 and at 1

@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is sign-off's at ss, 1.60 V, 100 C in ``func``
+unless the record says otherwise. Hold is the worst over the corners. DRC counts the router's markers
+before R05 and the kit's deck from R05 on. Area is the standard-cell area.
+
+=====  ==========================  ===============  ========  =========  =========  =========  =========  ===========
+run    what                        stage reached    WNS (ns)  TNS (ns)   hold (ns)  overflow   DRC        area (mm2)
+=====  ==========================  ===============  ========  =========  =========  =========  =========  ===========
+R01    first synthesis, sizing     synthesis        n/a       n/a        n/a        n/a        n/a        n/a
+R02    outline at 54.3%            global route     not run   not run    not run    9-11%      not run    n/a
+R02    outline at 53.0%            GDS              not run   not run    not run    0          0          1.27
+R03    sign-off timing of R02      GDS              -4.385    -3287      +0.062     0          0          1.27
+R04    extracted late stages       GDS              -2.624    -298.7     -0.010     0          0          1.22
+R05    first whole sign-off        GDS              -2.624    -298.7     -0.010     0          33         1.33
+=====  ==========================  ===============  ========  =========  =========  =========  =========  ===========
+
+Records: ``r01_sizing.rst``, ``r02_first_layout.rst``, ``r03_first_signoff_timing.rst``,
+``r04_extracted_timing.rst``, ``r05_first_signoff.rst``.
