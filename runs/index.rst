@@ -14,7 +14,10 @@ R02    outline at 53.0%            GDS              not run   not run    not run
 R03    sign-off timing of R02      GDS              -4.385    -3287      +0.062     0          0          1.27
 R04    extracted late stages       GDS              -2.624    -298.7     -0.010     0          0          1.22
 R05    first whole sign-off        GDS              -2.624    -298.7     -0.010     0          33         1.33
+R06    macro clocks on lane clock  GDS              -3.552    -1131      +0.053     0          0          1.33
 =====  ==========================  ===============  ========  =========  =========  =========  =========  ===========
 
 Records: ``r01_sizing.rst``, ``r02_first_layout.rst``, ``r03_first_signoff_timing.rst``,
-``r04_extracted_timing.rst``, ``r05_first_signoff.rst``.
+``r04_extracted_timing.rst``, ``r05_first_signoff.rst``, ``r06_macro_clock_fix.rst``. R06 gives the
+flow's own figures on extracted wires and the router's marker count, since it has had no whole
+sign-off run.
