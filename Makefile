@@ -51,7 +51,7 @@ FLOW_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(wild
 include tools/tools.mk
 -include tools/pnr.mk tools/dft.mk
 
-.PHONY: all synth macro-views views route-check floorplan place cts route final gds early eqcheck bench test signoff \
+.PHONY: all synth macro-views views route-check floorplan place cts route final gds early equivalence bench test signoff \
 	scan-test reset-test \
 	validate ci FORCE
 .DELETE_ON_ERROR:
@@ -137,7 +137,7 @@ NETLIST ?= $(if $(LAST_STAGE),$(PNR)/$(LAST_STAGE)_logic.v,$(SYNTH)/$(TOP).v)
 $(PNR)/%_logic.v: $(PNR)/%.odb
 	$(NETLIST_RUN) > $(PNR)/logs/$*_netlist.log 2>&1 || { tail -20 $(PNR)/logs/$*_netlist.log; false; }
 
-eqcheck: $(SYNTH)/$(TOP).v $(NETLIST)
+equivalence: $(SYNTH)/$(TOP).v $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(EQ_REF) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; false; }
@@ -216,7 +216,7 @@ test: bench
 
 # CI
 # Each step runs even when an earlier one failed, so the summary shows every result.
-CI_STEPS := validate signoff-function flow eqcheck early floorplan-check power-sources
+CI_STEPS := validate signoff-function flow equivalence early floorplan-check power-sources
 
 ci:
 	@rm -f $(BUILD)/ci_summary.txt; passed=0; failed=0; \
@@ -231,7 +231,7 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci_summary.txt; \
 	test $$failed -eq 0
 
-.PHONY: ci-validate ci-signoff-function ci-flow ci-eqcheck ci-early ci-floorplan-check ci-power-sources
+.PHONY: ci-validate ci-signoff-function ci-flow ci-equivalence ci-early ci-floorplan-check ci-power-sources
 
 ci-validate: validate
 
@@ -242,8 +242,8 @@ ci-flow:
 	$(MAKE) route
 	$(MAKE) route-check
 
-ci-eqcheck:
-	$(MAKE) eqcheck
+ci-equivalence:
+	$(MAKE) equivalence
 
 ci-early:
 	$(MAKE) early

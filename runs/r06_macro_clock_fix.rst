@@ -19,9 +19,9 @@ was rebuilt from synthesis with ``make gds`` at commit ``81e783d``.
 Results
 -------
 
-``make eqcheck`` on this layout: the synthesized netlist is EQUIVALENT to the RTL (mode replace,
+``make equivalence`` on this layout: the synthesized netlist is EQUIVALENT to the RTL (mode replace,
 ``scan_en`` held at 0), and the routed netlist is EQUIVALENT to the synthesized one, register by
-register. The layout job runs with eqcheck's control rule off, since the rule refuses the scan
+register. The layout job runs with the equivalence tool's control rule off, since the rule refuses the scan
 links that synthesis lacks (``tools/tools.mk``).
 
 The flow's own figures, on extracted wires at both corners, against the layout of R05:
