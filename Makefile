@@ -216,7 +216,7 @@ test: bench
 
 # CI
 # Each step runs even when an earlier one failed, so the summary shows every result.
-CI_STEPS := validate signoff-function flow equivalence early floorplan-check power-sources
+CI_STEPS := validate model signoff-function flow equivalence early floorplan-check power-sources
 
 ci:
 	@rm -f $(BUILD)/ci_summary.txt; passed=0; failed=0; \
@@ -231,9 +231,13 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci_summary.txt; \
 	test $$failed -eq 0
 
-.PHONY: ci-validate ci-signoff-function ci-flow ci-equivalence ci-early ci-floorplan-check ci-power-sources
+.PHONY: ci-validate ci-model ci-signoff-function ci-flow ci-equivalence ci-early ci-floorplan-check ci-power-sources
 
 ci-validate: validate
+
+# The reference model's round trip, list bound and table checks.
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 ci-signoff-function:
 	$(SIGNOFF_RUN) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
