@@ -252,6 +252,48 @@ module ztd_lane_coefgen (
 
   assign read_half = entry_position_q[read_slot_q[2]][0] ? rd_data[31:16] : rd_data[15:0];
 
+  // Next state of every entry. Writes committed while a read is in flight or queued replace the
+  // value read.
+  logic [9:0]  entry_position_next [QUEUE];
+  logic [2:0]  entry_level_next    [QUEUE];
+  logic        entry_parity_next   [QUEUE];
+  logic [15:0] entry_value_next    [QUEUE];
+  logic        entry_forward_next  [QUEUE];
+  logic        entry_ready_next    [QUEUE];
+
+  always_comb begin
+    for (int i = 0; i < QUEUE; i++) begin
+      logic written;
+      logic committed;
+      logic returned;
+      written = emit && (tail_q == 3'(i));
+      committed = commit_valid && (commit_position == entry_position_q[i]);
+      returned = read_stage_q[2] && (read_slot_q[2] == 3'(i));
+      entry_position_next[i] = written ? emit_position : entry_position_q[i];
+      entry_level_next[i] = written ? emit_level : entry_level_q[i];
+      entry_parity_next[i] = written ? plane_q[0] : entry_parity_q[i];
+      if (written) begin
+        entry_value_next[i] = commit_value;
+      end else if (committed) begin
+        entry_value_next[i] = commit_value;
+      end else if (returned && !entry_forward_q[i]) begin
+        entry_value_next[i] = read_half;
+      end else begin
+        entry_value_next[i] = entry_value_q[i];
+      end
+      if (start) begin
+        entry_ready_next[i] = 1'b0;
+        entry_forward_next[i] = 1'b0;
+      end else if (written) begin
+        entry_ready_next[i] = 1'b0;
+        entry_forward_next[i] = commit_valid && (commit_position == emit_position);
+      end else begin
+        entry_ready_next[i] = entry_ready_q[i] || returned;
+        entry_forward_next[i] = entry_forward_q[i] || committed;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_q <= '0;
@@ -262,68 +304,132 @@ module ztd_lane_coefgen (
         entry_ready_q[i] <= 1'b0;
         entry_forward_q[i] <= 1'b0;
       end
-    end else if (start) begin
-      head_q <= '0;
-      tail_q <= '0;
-      queue_count_q <= '0;
-      read_stage_q <= '0;
-      for (int i = 0; i < QUEUE; i++) begin
-        entry_ready_q[i] <= 1'b0;
-        entry_forward_q[i] <= 1'b0;
-      end
     end else begin
-      if (emit) begin
-        tail_q <= tail_q + 1'b1;
-      end
-      if (pop) begin
-        head_q <= head_q + 1'b1;
-      end
-      queue_count_q <= queue_count_q + {3'b000, emit} - {3'b000, pop};
-      read_stage_q <= {read_stage_q[1:0], emit};
       for (int i = 0; i < QUEUE; i++) begin
-        if (emit && tail_q == 3'(i)) begin
-          entry_ready_q[i] <= 1'b0;
-          entry_forward_q[i] <= commit_valid && (commit_position == emit_position);
-        end else begin
-          if (commit_valid && commit_position == entry_position_q[i]) begin
-            entry_forward_q[i] <= 1'b1;
-          end
-          if (read_stage_q[2] && read_slot_q[2] == 3'(i)) begin
-            entry_ready_q[i] <= 1'b1;
-          end
+        entry_ready_q[i] <= entry_ready_next[i];
+        entry_forward_q[i] <= entry_forward_next[i];
+      end
+      if (start) begin
+        head_q <= '0;
+        tail_q <= '0;
+        queue_count_q <= '0;
+        read_stage_q <= '0;
+      end else begin
+        if (emit) begin
+          tail_q <= tail_q + 1'b1;
         end
+        if (pop) begin
+          head_q <= head_q + 1'b1;
+        end
+        queue_count_q <= queue_count_q + {3'b000, emit} - {3'b000, pop};
+        read_stage_q <= {read_stage_q[1:0], emit};
       end
     end
   end
 
-  // Writes committed while a read is in flight or queued replace the value read.
   always_ff @(posedge clk) begin
     read_slot_q[0] <= tail_q;
     read_slot_q[1] <= read_slot_q[0];
     read_slot_q[2] <= read_slot_q[1];
     for (int i = 0; i < QUEUE; i++) begin
-      if (emit && tail_q == 3'(i)) begin
-        entry_position_q[i] <= emit_position;
-        entry_level_q[i] <= emit_level;
-        entry_parity_q[i] <= plane_q[0];
-        entry_value_q[i] <= commit_value;
-      end else if (commit_valid && commit_position == entry_position_q[i]) begin
-        entry_value_q[i] <= commit_value;
-      end else if (read_stage_q[2] && read_slot_q[2] == 3'(i) && !entry_forward_q[i]) begin
-        entry_value_q[i] <= read_half;
-      end
+      entry_position_q[i] <= entry_position_next[i];
+      entry_level_q[i] <= entry_level_next[i];
+      entry_parity_q[i] <= entry_parity_next[i];
+      entry_value_q[i] <= entry_value_next[i];
     end
   end
 
   // VIEW OF THE HEAD
+  // The two entries at the head are held in registers of their own, loaded from the queue's next
+  // state at the next head, so that the walker's choice does not wait for a read of the queue by
+  // head_q. The walker's pop only selects between two such reads.
+  logic        view_ready_q    [2];
+  logic        view_parity_q   [2];
+  logic [9:0]  view_position_q [2];
+  logic [2:0]  view_level_q    [2];
+  logic [15:0] view_value_q    [2];
+  logic        ahead_ready     [3];
+  logic        ahead_parity    [3];
+  logic [9:0]  ahead_position  [3];
+  logic [2:0]  ahead_level     [3];
+  logic [15:0] ahead_value     [3];
+  logic        view_ready_next    [2];
+  logic        view_parity_next   [2];
+  logic [9:0]  view_position_next [2];
+  logic [2:0]  view_level_next    [2];
+  logic [15:0] view_value_next    [2];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [2:0] slot;
+      slot = head_q + 3'(k);
+      ahead_ready[k] = entry_ready_next[slot];
+      ahead_parity[k] = entry_parity_next[slot];
+      ahead_position[k] = entry_position_next[slot];
+      ahead_level[k] = entry_level_next[slot];
+      ahead_value[k] = entry_value_next[slot];
+    end
+    for (int j = 0; j < 2; j++) begin
+      if (start) begin
+        view_ready_next[j] = entry_ready_next[j];
+        view_parity_next[j] = entry_parity_next[j];
+        view_position_next[j] = entry_position_next[j];
+        view_level_next[j] = entry_level_next[j];
+        view_value_next[j] = entry_value_next[j];
+      end else if (pop) begin
+        view_ready_next[j] = ahead_ready[j + 1];
+        view_parity_next[j] = ahead_parity[j + 1];
+        view_position_next[j] = ahead_position[j + 1];
+        view_level_next[j] = ahead_level[j + 1];
+        view_value_next[j] = ahead_value[j + 1];
+      end else begin
+        view_ready_next[j] = ahead_ready[j];
+        view_parity_next[j] = ahead_parity[j];
+        view_position_next[j] = ahead_position[j];
+        view_level_next[j] = ahead_level[j];
+        view_value_next[j] = ahead_value[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 2; j++) begin
+        view_ready_q[j] <= 1'b0;
+      end
+    end else begin
+      for (int j = 0; j < 2; j++) begin
+        view_ready_q[j] <= view_ready_next[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++) begin
+      view_parity_q[j] <= view_parity_next[j];
+      view_position_q[j] <= view_position_next[j];
+      view_level_q[j] <= view_level_next[j];
+      view_value_q[j] <= view_value_next[j];
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       item_taken[j] = (queue_count_q > 4'(j));
-      item_ready[j] = entry_ready_q[head_q + 3'(j)];
-      item_parity[j] = entry_parity_q[head_q + 3'(j)];
-      item_position[j] = entry_position_q[head_q + 3'(j)];
-      item_level[j] = entry_level_q[head_q + 3'(j)];
-      item_value[j] = entry_value_q[head_q + 3'(j)];
+      item_ready[j] = view_ready_q[j];
+      item_parity[j] = view_parity_q[j];
+      item_position[j] = view_position_q[j];
+      item_level[j] = view_level_q[j];
+      item_value[j] = view_value_q[j];
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n && !start && queue_count_q > 4'd0) begin
+      assert (view_ready_q[0] == entry_ready_q[head_q]) else $error("head view out of step");
+      assert (view_position_q[0] == entry_position_q[head_q]) else $error("head view out of step");
+      assert (view_value_q[0] == entry_value_q[head_q]) else $error("head view out of step");
     end
   end
 

@@ -163,26 +163,83 @@ module ztd_lane_walker (
 
   // NEXT TWO ITEMS
   // Pick 0 is the decision after the current one when the current one has no follow-up, and
-  // pick 1 the decision after that.
+  // pick 1 the decision after that. Open sets come first, deepest first, then this plane's
+  // coefficient pass, then its list pass, then the next plane or the end of the block.
+  logic       plane_complete;
+  logic [8:0] entry_limit;
+
+  assign plane_complete = gen_done || (gen_plane != plane_q);
+  assign entry_limit = region_list_q ? entries_left_q : list_length;
+
+  // The picks decide the step and the next contexts, so each is formed directly from the few
+  // signals behind it rather than by counting through the sources in order.
+  logic [2:0] keep_depth;             // frames that stay when the walk moves on
+  logic [2:0] below_depth;            // next open frame toward the root
+  logic [2:0] deepest;
+  logic [2:0] below;
+  logic       frames_open;
+  logic       coef_take;              // entry 0 in this plane's coefficient pass
+  logic       coef_pass_over;         // the coefficient pass has nothing to wait for
+  logic       coef1_take;
+  logic       coef1_pass_over;
+  logic [2:0] rest_source;            // first pick with no open frame
+  logic       rest_valid;
+  logic       rest_next;
+  logic [1:0] rest_slot;
+  logic       has_next;
+  logic       has_second;
+
+  always_comb begin
+    keep_depth = 3'd0;
+    for (int f = 0; f < FRAMES; f++) begin
+      if (frame_has1[f]) begin
+        keep_depth = 3'(f + 1);
+      end
+    end
+    below_depth = 3'd0;
+    for (int f = 0; f < FRAMES; f++) begin
+      if (frame_has1[f] && 3'(f + 1) < keep_depth) begin
+        below_depth = 3'(f + 1);
+      end
+    end
+  end
+
+  assign frames_open = (keep_depth != 3'd0);
+  assign deepest = keep_depth - 1'b1;
+  assign below = below_depth - 1'b1;
+  assign coef_take = !region_list_q && item_taken[0] && (item_parity[0] == plane_q[0]) && item_ready[0];
+  assign coef_pass_over = region_list_q || (item_taken[0] ? (item_parity[0] != plane_q[0]) : plane_complete);
+  assign coef1_take = item_taken[1] && (item_parity[1] == plane_q[0]) && item_ready[1];
+  assign coef1_pass_over = item_taken[1] ? (item_parity[1] != plane_q[0]) : plane_complete;
+
+  always_comb begin
+    rest_source = S_END;
+    rest_valid = 1'b1;
+    rest_next = 1'b0;
+    rest_slot = 2'd0;
+    if (coef_take) begin
+      rest_source = S_ITEM;
+    end else if (!coef_pass_over) begin
+      rest_valid = 1'b0;
+    end else if (entry_limit != '0) begin
+      rest_source = head_valid ? S_HEAD : S_END;
+      rest_valid = head_valid;
+      rest_slot = head_valid ? entry_slot(head_entry, 1'b0) : 2'd0;
+    end else if (plane_q != 4'd0) begin
+      rest_source = (item_taken[0] && item_ready[0]) ? S_ITEM : S_END;
+      rest_valid = item_taken[0] && item_ready[0];
+      rest_next = item_taken[0] && item_ready[0];
+    end
+  end
+
   logic [2:0] pick_source [2];
   logic [2:0] pick_frame  [2];
   logic [2:0] pick_slot   [2];
   logic       pick_item   [2];        // queue entry 0 or 1
   logic       pick_next   [2];        // coefficient of the next plane
   logic [1:0] pick_count;
-  logic       plane_complete;
-  logic [8:0] entry_limit;
-
-  assign plane_complete = gen_done || (gen_plane != plane_q);
 
   always_comb begin
-    logic stop;
-    logic entries_open;
-    logic [1:0] current_items;
-    logic [1:0] found;
-    found = 2'd0;
-    stop = 1'b0;
-    current_items = 2'd0;
     for (int j = 0; j < 2; j++) begin
       pick_source[j] = S_END;
       pick_frame[j] = '0;
@@ -190,105 +247,109 @@ module ztd_lane_walker (
       pick_item[j] = 1'b0;
       pick_next[j] = 1'b0;
     end
+    has_second = 1'b0;
 
-    // open sets, deepest first
-    for (int f = FRAMES - 1; f >= 0; f--) begin
-      if (frame_has1[f] && found < 2'd2) begin
-        pick_source[found[0]] = S_FRAME;
-        pick_frame[found[0]] = 3'(f);
-        pick_slot[found[0]] = frame_first[f];
-        found = found + 1'b1;
-        if (frame_has2[f] && found < 2'd2) begin
-          pick_source[found[0]] = S_FRAME;
-          pick_frame[found[0]] = 3'(f);
-          pick_slot[found[0]] = frame_second[f];
-          found = found + 1'b1;
-        end
-      end
+    // first
+    if (frames_open) begin
+      pick_source[0] = S_FRAME;
+      pick_frame[0] = deepest;
+      pick_slot[0] = frame_first[deepest];
+    end else begin
+      pick_source[0] = rest_source;
+      pick_slot[0] = {1'b0, rest_slot};
+      pick_next[0] = rest_next;
     end
+    has_next = frames_open || rest_valid;
 
-    // coefficients of this plane's coefficient pass
-    if (!region_list_q) begin
-      for (int j = 0; j < 2; j++) begin
-        if (found < 2'd2 && !stop && current_items == 2'(j)) begin
-          if (item_taken[j]) begin
-            if (item_parity[j] == plane_q[0]) begin
-              if (item_ready[j]) begin
-                pick_source[found[0]] = S_ITEM;
-                pick_item[found[0]] = j[0];
-                found = found + 1'b1;
-                current_items = current_items + 1'b1;
-              end else begin
-                stop = 1'b1;
-              end
-            end
-          end else if (!plane_complete) begin
-            stop = 1'b1;
-          end
-        end
-      end
-    end
-
-    // entries of this plane's list pass
-    entry_limit = region_list_q ? entries_left_q : list_length;
-    entries_open = 1'b0;
-    if (found < 2'd2 && !stop && entry_limit != '0) begin
-      if (!head_valid) begin
-        stop = 1'b1;
+    // second
+    if (frames_open) begin
+      if (frame_has2[deepest]) begin
+        pick_source[1] = S_FRAME;
+        pick_frame[1] = deepest;
+        pick_slot[1] = frame_second[deepest];
+        has_second = 1'b1;
+      end else if (below_depth != 3'd0) begin
+        pick_source[1] = S_FRAME;
+        pick_frame[1] = below;
+        pick_slot[1] = frame_first[below];
+        has_second = 1'b1;
       end else begin
-        pick_source[found[0]] = S_HEAD;
-        pick_slot[found[0]] = {1'b0, entry_slot(head_entry, 1'b0)};
-        found = found + 1'b1;
-        if (found < 2'd2 && entry_count(head_entry) > 3'd1) begin
-          pick_source[found[0]] = S_HEAD;
-          pick_slot[found[0]] = {1'b0, entry_slot(head_entry, 1'b1)};
-          found = found + 1'b1;
-        end
-        if (found < 2'd2 && entry_limit > 9'd1) begin
-          if (!second_valid) begin
-            stop = 1'b1;
-          end else begin
-            pick_source[found[0]] = S_SECOND;
-            pick_slot[found[0]] = {1'b0, entry_slot(second_entry, 1'b0)};
-            found = found + 1'b1;
-          end
-        end
+        pick_source[1] = rest_source;
+        pick_slot[1] = {1'b0, rest_slot};
+        pick_next[1] = rest_next;
+        has_second = rest_valid;
       end
-    end
-
-    // the next plane, or the end of the block
-    if (found < 2'd2 && !stop) begin
-      if (plane_q == 4'd0) begin
-        pick_source[found[0]] = S_END;
-        found = 2'd2;
-      end else begin
-        for (int j = 0; j < 2; j++) begin
-          if (found < 2'd2 && !stop && int'(current_items) <= j) begin
-            if (item_taken[j] && item_ready[j]) begin
-              pick_source[found[0]] = S_ITEM;
-              pick_item[found[0]] = j[0];
-              pick_next[found[0]] = 1'b1;
-              found = found + 1'b1;
-            end else begin
-              stop = 1'b1;
-            end
-          end
+    end else if (coef_take) begin
+      if (coef1_take) begin
+        pick_source[1] = S_ITEM;
+        pick_item[1] = 1'b1;
+        has_second = 1'b1;
+      end else if (!coef1_pass_over) begin
+      end else if (entry_limit != '0) begin
+        if (head_valid) begin
+          pick_source[1] = S_HEAD;
+          pick_slot[1] = {1'b0, entry_slot(head_entry, 1'b0)};
+          has_second = 1'b1;
         end
+      end else if (plane_q == 4'd0) begin
+        has_second = 1'b1;
+      end else if (item_taken[1] && item_ready[1]) begin
+        pick_source[1] = S_ITEM;
+        pick_item[1] = 1'b1;
+        pick_next[1] = 1'b1;
+        has_second = 1'b1;
       end
+    end else if (rest_source == S_HEAD) begin
+      if (entry_count(head_entry) > 3'd1) begin
+        pick_source[1] = S_HEAD;
+        pick_slot[1] = {1'b0, entry_slot(head_entry, 1'b1)};
+        has_second = 1'b1;
+      end else if (entry_limit > 9'd1) begin
+        if (second_valid) begin
+          pick_source[1] = S_SECOND;
+          pick_slot[1] = {1'b0, entry_slot(second_entry, 1'b0)};
+          has_second = 1'b1;
+        end
+      end else if (plane_q == 4'd0) begin
+        has_second = 1'b1;
+      end else if (item_taken[0] && item_ready[0]) begin
+        pick_source[1] = S_ITEM;
+        pick_next[1] = 1'b1;
+        has_second = 1'b1;
+      end
+    end else if (rest_source == S_ITEM) begin
+      if (item_taken[1] && item_ready[1]) begin
+        pick_source[1] = S_ITEM;
+        pick_item[1] = 1'b1;
+        pick_next[1] = 1'b1;
+        has_second = 1'b1;
+      end
+    end else if (rest_valid) begin
+      has_second = 1'b1;
     end
-    pick_count = found;
+    pick_count = {1'b0, has_next} + {1'b0, has_next && has_second};
   end
 
   // ITEM DESCRIPTIONS
   logic [2:0]  pick_kind     [2];
   logic [4:0]  pick_ctx      [2];
+  logic [20:0] pick_hot      [2];
   logic [4:0]  pick_follow   [2];
+  logic [20:0] pick_follow_hot [2];
   logic        pick_branch   [2];
   logic [9:0]  pick_position [2];
-  logic [15:0] pick_value    [2];
   logic [1:0]  pick_set_slot [2];
   logic        pick_set_ll   [2];
   logic [2:0]  pick_set_level [2];
+
+  // A sign decided now makes its coefficient significant for the next plane.
+  logic [1:0] sign_pending;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      sign_pending[k] = (cur_kind_q == K_SIGN) && (cur_position_q == item_position[k]);
+    end
+  end
 
   function automatic logic first_refinement(input logic [14:0] magnitude, input logic [3:0] bitplane);
     logic [16:0] bound;
@@ -316,10 +377,11 @@ module ztd_lane_walker (
       pending_sign = 1'b0;
       pick_kind[j] = K_END;
       pick_ctx[j] = '0;
+      pick_hot[j] = 21'd1;
       pick_follow[j] = '0;
+      pick_follow_hot[j] = 21'd1;
       pick_branch[j] = 1'b0;
       pick_position[j] = '0;
-      pick_value[j] = '0;
       pick_set_slot[j] = '0;
       pick_set_ll[j] = 1'b0;
       pick_set_level[j] = '0;
@@ -332,13 +394,17 @@ module ztd_lane_walker (
           if (!pick_slot[j][2]) begin
             pick_kind[j] = K_KSIG;
             pick_ctx[j] = 5'd15 + {2'b00, level};
+            pick_hot[j] = 21'd1 << (5'd15 + {2'b00, level});
             pick_follow[j] = CTX_SIGN;
+            pick_follow_hot[j] = 21'd1 << (CTX_SIGN);
             pick_branch[j] = 1'b1;
             pick_position[j] = child;
           end else if (frame_root_q[pick_frame[j]]) begin
             pick_kind[j] = K_SET;
             pick_ctx[j] = 5'd9;
+            pick_hot[j] = 21'd1 << (5'd9);
             pick_follow[j] = 5'd15 + {2'b00, level};
+            pick_follow_hot[j] = 21'd1 << (5'd15 + {2'b00, level});
             pick_branch[j] = 1'b1;
             pick_position[j] = {2'b00, node};
             pick_set_slot[j] = 2'd0;
@@ -347,7 +413,9 @@ module ztd_lane_walker (
           end else begin
             pick_kind[j] = K_SET;
             pick_ctx[j] = 5'd9 + {2'b00, level};
+            pick_hot[j] = 21'd1 << (5'd9 + {2'b00, level});
             pick_follow[j] = 5'd14 + {2'b00, level};
+            pick_follow_hot[j] = 21'd1 << (5'd14 + {2'b00, level});
             pick_branch[j] = 1'b1;
             pick_position[j] = {2'b00, child[8:5], child[3:0]};
             pick_set_slot[j] = pick_slot[j][1:0];
@@ -362,7 +430,9 @@ module ztd_lane_walker (
           pick_branch[j] = 1'b1;
           if (!entry[8]) begin
             pick_ctx[j] = 5'd9;
+            pick_hot[j] = 21'd1 << (5'd9);
             pick_follow[j] = 5'd15 + {2'b00, levels};
+            pick_follow_hot[j] = 21'd1 << (5'd15 + {2'b00, levels});
             pick_position[j] = {2'b00, node};
             pick_set_slot[j] = 2'd0;
             pick_set_ll[j] = 1'b1;
@@ -372,7 +442,9 @@ module ztd_lane_walker (
             level = child_level(node, ll_size, levels);
             child = child_position(node, ll, pick_slot[j][1:0], ll_size);
             pick_ctx[j] = 5'd9 + {2'b00, level};
+            pick_hot[j] = 21'd1 << (5'd9 + {2'b00, level});
             pick_follow[j] = 5'd14 + {2'b00, level};
+            pick_follow_hot[j] = 21'd1 << (5'd14 + {2'b00, level});
             pick_position[j] = {2'b00, child[8:5], child[3:0]};
             pick_set_slot[j] = pick_slot[j][1:0];
             pick_set_ll[j] = 1'b0;
@@ -382,18 +454,19 @@ module ztd_lane_walker (
         S_ITEM: begin
           coef = item_value[pick_item[j]];
           item_plane = pick_next[j] ? (plane_q - 1'b1) : plane_q;
-          // A sign decided now makes its coefficient significant for the next plane.
-          pending_sign = (cur_kind_q == K_SIGN) && (cur_position_q == item_position[pick_item[j]]);
+          pending_sign = sign_pending[pick_item[j]];
           pick_position[j] = item_position[pick_item[j]];
-          pick_value[j] = coef;
           if (coef[14:0] == '0 && !pending_sign) begin
             pick_kind[j] = K_CSIG;
             pick_ctx[j] = {2'b00, item_level[pick_item[j]]};
+            pick_hot[j] = 21'd1 << ({2'b00, item_level[pick_item[j]]});
             pick_follow[j] = CTX_SIGN;
+            pick_follow_hot[j] = 21'd1 << (CTX_SIGN);
             pick_branch[j] = 1'b1;
           end else begin
             pick_kind[j] = K_CREF;
             pick_ctx[j] = (pending_sign || first_refinement(coef[14:0], item_plane)) ? 5'd7 : 5'd8;
+            pick_hot[j] = 21'd1 << ((pending_sign || first_refinement(coef[14:0], item_plane)) ? 5'd7 : 5'd8);
           end
         end
         default: begin
@@ -411,22 +484,16 @@ module ztd_lane_walker (
 
   assign decision_kind = (cur_kind_q != K_NONE) && (cur_kind_q != K_END);
   assign decide = decision_kind && cand_valid_q && bits_ok && push_room;
-  assign load = (cur_kind_q == K_NONE) && cand_valid_q && (pick_count != 2'd0);
+  assign load = (cur_kind_q == K_NONE) && cand_valid_q && has_next;
   assign take_follow = decide && bin
                        && ((cur_kind_q == K_CSIG) || (cur_kind_q == K_KSIG) || (cur_kind_q == K_SET));
   assign advance = (decide && !take_follow) || load;
-  assign continue_step = advance && (pick_count != 2'd0);
-  assign refresh = !decide && !load && !cand_valid_q && (cur_kind_q != K_END) && (pick_count != 2'd0);
+  assign continue_step = advance && has_next;
+  assign refresh = !decide && !load && !cand_valid_q && (cur_kind_q != K_END) && has_next;
 
-  // Frames that end when the walk moves on, deepest first.
-  logic [2:0] keep_depth;
-
-  always_comb begin
-    keep_depth = 3'd0;
-    if (pick_source[0] == S_FRAME) begin
-      keep_depth = pick_frame[0] + 1'b1;
-    end
-  end
+  // The entries are formed from the frames whether or not the walk moves on, and the list reads
+  // only the first push_count of them, so that only the count waits for the decision.
+  logic [2:0] push_ready;
 
   always_comb begin
     logic [2:0] count;
@@ -434,29 +501,32 @@ module ztd_lane_walker (
     for (int i = 0; i < 6; i++) begin
       push_entry[i] = '0;
     end
-    if (continue_step) begin
-      for (int f = FRAMES - 1; f >= 0; f--) begin
-        if (3'(f) < depth_q && 3'(f) >= keep_depth) begin
-          if (frame_root_q[f] ? frame_mask_q[f][0] : (frame_mask_q[f] != '0)) begin
-            push_entry[count] = frame_root_q[f] ? {4'b0000, 1'b0, frame_node_q[f]}
-                                                : {frame_mask_q[f], 1'b1, frame_node_q[f]};
-            count = count + 1'b1;
-          end
+    for (int f = FRAMES - 1; f >= 0; f--) begin
+      if (3'(f) < depth_q && 3'(f) >= keep_depth) begin
+        if (frame_root_q[f] ? frame_mask_q[f][0] : (frame_mask_q[f] != '0)) begin
+          push_entry[count] = frame_root_q[f] ? {4'b0000, 1'b0, frame_node_q[f]}
+                                              : {frame_mask_q[f], 1'b1, frame_node_q[f]};
+          count = count + 1'b1;
         end
       end
     end
-    push_count = count;
+    push_ready = count;
   end
+
+  assign push_count = continue_step ? push_ready : 3'd0;
 
   assign item_pop = continue_step && (pick_source[0] == S_ITEM);
   assign list_pop = continue_step && (pick_source[0] == S_HEAD);
   assign split_set = take_follow && (cur_kind_q == K_SET);
   assign split_node = cur_position_q[7:0];
 
-  // New coefficient from the queue, with a write committed at this edge.
+  // New coefficient from the head of the queue, with a write committed at this edge. A coefficient
+  // is only ever taken from entry 0, so the value and its kind are formed before the choice.
   logic [15:0] loaded_value;
+  logic [2:0]  loaded_kind;
 
-  assign loaded_value = (commit_valid && commit_position == pick_position[0]) ? commit_value : pick_value[0];
+  assign loaded_value = (commit_valid && commit_position == item_position[0]) ? commit_value : item_value[0];
+  assign loaded_kind = (loaded_value[14:0] == '0) ? K_CSIG : K_CREF;
 
   // Frame of a split: children 0 to 2 or 0 to 3, then the children that are nodes as sets.
   logic [3:0] split_children;
@@ -518,7 +588,7 @@ module ztd_lane_walker (
       cur_follow_q <= pick_follow[0];
       if (pick_source[0] == S_ITEM) begin
         cur_value_q <= loaded_value;
-        cur_kind_q <= (loaded_value[14:0] == '0) ? K_CSIG : K_CREF;
+        cur_kind_q <= loaded_kind;
       end
       case (pick_source[0])
         S_FRAME: begin
@@ -579,6 +649,30 @@ module ztd_lane_walker (
     end
   end
 
+  // One-hot forms of the same choice, made from one-hot forms of each source so that no decoder
+  // follows the choice.
+  logic [20:0] cand0_hot_next;
+  logic [20:0] cand1_hot_next;
+
+  always_comb begin
+    cand0_hot_next = cand0_hot_q;
+    cand1_hot_next = cand1_hot_q;
+    if (start) begin
+    end else if (take_follow && cur_kind_q == K_SET) begin
+      cand0_hot_next = 21'd1 << (5'd15 + {2'b00, cur_set_level_q});
+      cand1_hot_next = 21'd1 << CTX_SIGN;
+    end else if (take_follow) begin
+      cand1_hot_next = cand0_hot_q;
+    end else if (continue_step) begin
+      cand0_hot_next = pick_hot[1];
+      cand1_hot_next = pick_branch[0] ? pick_follow_hot[0] : pick_hot[1];
+    end else if (refresh) begin
+      cand0_hot_next = pick_hot[0];
+      cand1_hot_next = (cur_kind_q == K_CSIG || cur_kind_q == K_KSIG || cur_kind_q == K_SET)
+                       ? (21'd1 << cur_follow_q) : pick_hot[0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand0_q <= '0;
@@ -589,8 +683,8 @@ module ztd_lane_walker (
     end else begin
       cand0_q <= cand0_next;
       cand1_q <= cand1_next;
-      cand0_hot_q <= 21'd1 << cand0_next;
-      cand1_hot_q <= 21'd1 << cand1_next;
+      cand0_hot_q <= cand0_hot_next;
+      cand1_hot_q <= cand1_hot_next;
       cand_valid_q <= cand_valid_next;
     end
   end
@@ -600,6 +694,7 @@ module ztd_lane_walker (
     if (rst_n && !start) begin
       assert (!(take_follow && cur_kind_q == K_SET) || depth_q < 3'(FRAMES)) else $error("set stack overflow");
       assert (!item_pop || pick_item[0] == 1'b0) else $error("coefficient taken out of order");
+      assert (cand0_hot_q == (21'd1 << cand0_q) && cand1_hot_q == (21'd1 << cand1_q)) else $error("one-hot context out of step");
     end
   end
 
