@@ -258,6 +258,8 @@ module ztd_lane_coefgen (
   logic [2:0]  entry_level_next    [QUEUE];
   logic        entry_parity_next   [QUEUE];
   logic [15:0] entry_value_next    [QUEUE];
+  logic [15:0] entry_value_kept    [QUEUE];   // next value unless the read returns into it
+  logic        entry_value_read    [QUEUE];   // the read returns into it
   logic        entry_forward_next  [QUEUE];
   logic        entry_ready_next    [QUEUE];
 
@@ -272,15 +274,9 @@ module ztd_lane_coefgen (
       entry_position_next[i] = written ? emit_position : entry_position_q[i];
       entry_level_next[i] = written ? emit_level : entry_level_q[i];
       entry_parity_next[i] = written ? plane_q[0] : entry_parity_q[i];
-      if (written) begin
-        entry_value_next[i] = commit_value;
-      end else if (committed) begin
-        entry_value_next[i] = commit_value;
-      end else if (returned && !entry_forward_q[i]) begin
-        entry_value_next[i] = read_half;
-      end else begin
-        entry_value_next[i] = entry_value_q[i];
-      end
+      entry_value_kept[i] = (written || committed) ? commit_value : entry_value_q[i];
+      entry_value_read[i] = returned && !entry_forward_q[i] && !written && !committed;
+      entry_value_next[i] = entry_value_read[i] ? read_half : entry_value_kept[i];
       if (start) begin
         entry_ready_next[i] = 1'b0;
         entry_forward_next[i] = 1'b0;
@@ -342,7 +338,8 @@ module ztd_lane_coefgen (
   // VIEW OF THE HEAD
   // The two entries at the head are held in registers of their own, loaded from the queue's next
   // state at the next head, so that the walker's choice does not wait for a read of the queue by
-  // head_q. The walker's pop only selects between two such reads.
+  // head_q. The walker's pop only selects between two such reads. Read data from the bank joins
+  // after the queue's selects, since it arrives late in the cycle.
   logic        view_ready_q    [2];
   logic        view_parity_q   [2];
   logic [9:0]  view_position_q [2];
@@ -353,6 +350,7 @@ module ztd_lane_coefgen (
   logic [9:0]  ahead_position  [3];
   logic [2:0]  ahead_level     [3];
   logic [15:0] ahead_value     [3];
+  logic        ahead_read      [3];
   logic        view_ready_next    [2];
   logic        view_parity_next   [2];
   logic [9:0]  view_position_next [2];
@@ -367,7 +365,8 @@ module ztd_lane_coefgen (
       ahead_parity[k] = entry_parity_next[slot];
       ahead_position[k] = entry_position_next[slot];
       ahead_level[k] = entry_level_next[slot];
-      ahead_value[k] = entry_value_next[slot];
+      ahead_read[k] = entry_value_read[slot];
+      ahead_value[k] = entry_value_kept[slot];
     end
     for (int j = 0; j < 2; j++) begin
       if (start) begin
@@ -375,19 +374,19 @@ module ztd_lane_coefgen (
         view_parity_next[j] = entry_parity_next[j];
         view_position_next[j] = entry_position_next[j];
         view_level_next[j] = entry_level_next[j];
-        view_value_next[j] = entry_value_next[j];
+        view_value_next[j] = entry_value_read[j] ? read_half : entry_value_kept[j];
       end else if (pop) begin
         view_ready_next[j] = ahead_ready[j + 1];
         view_parity_next[j] = ahead_parity[j + 1];
         view_position_next[j] = ahead_position[j + 1];
         view_level_next[j] = ahead_level[j + 1];
-        view_value_next[j] = ahead_value[j + 1];
+        view_value_next[j] = ahead_read[j + 1] ? read_half : ahead_value[j + 1];
       end else begin
         view_ready_next[j] = ahead_ready[j];
         view_parity_next[j] = ahead_parity[j];
         view_position_next[j] = ahead_position[j];
         view_level_next[j] = ahead_level[j];
-        view_value_next[j] = ahead_value[j];
+        view_value_next[j] = ahead_read[j] ? read_half : ahead_value[j];
       end
     end
   end
