@@ -174,9 +174,9 @@ module ztd_lane_walker (
   // The picks decide the step and the next contexts, so each is formed directly from the few
   // signals behind it rather than by counting through the sources in order.
   logic [2:0] keep_depth;             // frames that stay when the walk moves on
-  logic [2:0] below_depth;            // next open frame toward the root
-  logic [2:0] deepest;
-  logic [2:0] below;
+  logic [2:0] deepest;                // deepest open frame
+  logic       below_open;
+  logic [2:0] below;                  // next open frame toward the root
   logic       frames_open;
   logic       coef_take;              // entry 0 in this plane's coefficient pass
   logic       coef_pass_over;         // the coefficient pass has nothing to wait for
@@ -191,22 +191,24 @@ module ztd_lane_walker (
 
   always_comb begin
     keep_depth = 3'd0;
+    deepest = 3'd0;
     for (int f = 0; f < FRAMES; f++) begin
       if (frame_has1[f]) begin
         keep_depth = 3'(f + 1);
+        deepest = 3'(f);
       end
     end
-    below_depth = 3'd0;
+    below_open = 1'b0;
+    below = 3'd0;
     for (int f = 0; f < FRAMES; f++) begin
       if (frame_has1[f] && 3'(f + 1) < keep_depth) begin
-        below_depth = 3'(f + 1);
+        below_open = 1'b1;
+        below = 3'(f);
       end
     end
   end
 
   assign frames_open = (keep_depth != 3'd0);
-  assign deepest = keep_depth - 1'b1;
-  assign below = below_depth - 1'b1;
   assign coef_take = !region_list_q && item_taken[0] && (item_parity[0] == plane_q[0]) && item_ready[0];
   assign coef_pass_over = region_list_q || (item_taken[0] ? (item_parity[0] != plane_q[0]) : plane_complete);
   assign coef1_take = item_taken[1] && (item_parity[1] == plane_q[0]) && item_ready[1];
@@ -268,7 +270,7 @@ module ztd_lane_walker (
         pick_frame[1] = deepest;
         pick_slot[1] = frame_second[deepest];
         has_second = 1'b1;
-      end else if (below_depth != 3'd0) begin
+      end else if (below_open) begin
         pick_source[1] = S_FRAME;
         pick_frame[1] = below;
         pick_slot[1] = frame_first[below];
