@@ -255,7 +255,8 @@ ci-early:
 ci-floorplan-check: $(PNR)/3_place.def
 	python3 $(FLOORPLAN_CHECK) $(PNR)/3_place.def
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Coverage joined at RTL freeze.
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FLOORPLAN_CHECK ?= flow/check_targets.py
 
 # The sign-off feed points must be the floorplan's own.

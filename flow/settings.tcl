@@ -20,11 +20,11 @@ set dont_use {*probe* *lpflow*}
 set gcell 6.9                         ;# global route tile, 15 met2 pitches
 
 # FLOORPLAN
-# The specification starts the outline at 55%. At 54.3% the global route overflowed on the
-# horizontal layers of the band, and at 53.0% the block routed clean.
-set target_utilization 0.53
+# The outline was derived at 55% from the netlist of the RTL freeze and is now held by the row
+# spacing, so that later netlists keep the die.
+set target_utilization 0.55
 set aspect_ratio 1.5
-set frozen_spacing ""                 ;# row spacing in um once the outline is frozen, else derived
+set frozen_spacing 1305.60            ;# row spacing in um, fixed at RTL freeze
 set max_die_area 7.0e6
 set core_margin 24.0                  ;# routing channel between core and die edge, at least
 set row_height 2.72

@@ -15,9 +15,12 @@ R03    sign-off timing of R02      GDS              -4.385    -3287      +0.062 
 R04    extracted late stages       GDS              -2.624    -298.7     -0.010     0          0          1.22
 R05    first whole sign-off        GDS              -2.624    -298.7     -0.010     0          33         1.33
 R06    macro clocks on lane clock  GDS              -3.552    -1131      +0.053     0          0          1.33
+R07    walker step path (53%)      GDS              +0.101    0          +0.109     0          0          1.28
+R08    outline at 55%, freeze      GDS              -0.155    -0.204     +0.091     0          0          1.28
 =====  ==========================  ===============  ========  =========  =========  =========  =========  ===========
 
 Records: ``r01_sizing.rst``, ``r02_first_layout.rst``, ``r03_first_signoff_timing.rst``,
-``r04_extracted_timing.rst``, ``r05_first_signoff.rst``, ``r06_macro_clock_fix.rst``. R06 gives the
-flow's own figures on extracted wires and the router's marker count, since it has had no whole
-sign-off run.
+``r04_extracted_timing.rst``, ``r05_first_signoff.rst``, ``r06_macro_clock_fix.rst``,
+``r07_walker_step.rst``, ``r08_freeze_outline.rst``. R06 to R08 give the flow's own figures on
+extracted wires and the router's marker count. The layout of R07 also had a whole sign-off run,
+whose figures its record gives.

@@ -62,132 +62,108 @@ reason = "test_mode holds the internal reset released, so rst_n reaches only the
 # Each met5 strap is fed at both ends, on the west and east edges.
 [power]
 sources.VPWR = [
-    ["met5", 1.000, 1999.810],
-    ["met5", 3090.920, 1999.810],
-    ["met5", 1.000, 1935.500],
-    ["met5", 3090.920, 1935.500],
-    ["met5", 1.000, 1871.190],
-    ["met5", 3090.920, 1871.190],
-    ["met5", 1.000, 1806.880],
-    ["met5", 3090.920, 1806.880],
-    ["met5", 1.000, 1742.570],
-    ["met5", 3090.920, 1742.570],
-    ["met5", 1.000, 1678.260],
-    ["met5", 3090.920, 1678.260],
-    ["met5", 1.000, 1613.950],
-    ["met5", 3090.920, 1613.950],
-    ["met5", 1.000, 1549.640],
-    ["met5", 3090.920, 1549.640],
-    ["met5", 1.000, 1485.330],
-    ["met5", 3090.920, 1485.330],
-    ["met5", 1.000, 1421.020],
-    ["met5", 3090.920, 1421.020],
-    ["met5", 1.000, 1356.710],
-    ["met5", 3090.920, 1356.710],
-    ["met5", 1.000, 1292.400],
-    ["met5", 3090.920, 1292.400],
-    ["met5", 1.000, 1228.090],
-    ["met5", 3090.920, 1228.090],
-    ["met5", 1.000, 1163.780],
-    ["met5", 3090.920, 1163.780],
-    ["met5", 1.000, 1099.470],
-    ["met5", 3090.920, 1099.470],
-    ["met5", 1.000, 1035.160],
-    ["met5", 3090.920, 1035.160],
-    ["met5", 1.000, 970.850],
-    ["met5", 3090.920, 970.850],
-    ["met5", 1.000, 906.540],
-    ["met5", 3090.920, 906.540],
-    ["met5", 1.000, 842.230],
-    ["met5", 3090.920, 842.230],
-    ["met5", 1.000, 777.920],
-    ["met5", 3090.920, 777.920],
-    ["met5", 1.000, 713.610],
-    ["met5", 3090.920, 713.610],
-    ["met5", 1.000, 649.300],
-    ["met5", 3090.920, 649.300],
-    ["met5", 1.000, 584.990],
-    ["met5", 3090.920, 584.990],
-    ["met5", 1.000, 520.680],
-    ["met5", 3090.920, 520.680],
-    ["met5", 1.000, 456.370],
-    ["met5", 3090.920, 456.370],
-    ["met5", 1.000, 392.060],
-    ["met5", 3090.920, 392.060],
-    ["met5", 1.000, 327.750],
-    ["met5", 3090.920, 327.750],
-    ["met5", 1.000, 263.440],
-    ["met5", 3090.920, 263.440],
-    ["met5", 1.000, 199.130],
-    ["met5", 3090.920, 199.130],
-    ["met5", 1.000, 134.820],
-    ["met5", 3090.920, 134.820],
-    ["met5", 1.000, 70.510],
-    ["met5", 3090.920, 70.510],
+    ["met5", 1.000, 76.430],
+    ["met5", 1.000, 155.870],
+    ["met5", 1.000, 235.310],
+    ["met5", 1.000, 314.750],
+    ["met5", 1.000, 394.190],
+    ["met5", 1.000, 473.630],
+    ["met5", 1.000, 553.070],
+    ["met5", 1.000, 632.510],
+    ["met5", 1.000, 711.950],
+    ["met5", 1.000, 791.390],
+    ["met5", 1.000, 870.830],
+    ["met5", 1.000, 950.270],
+    ["met5", 1.000, 1029.710],
+    ["met5", 1.000, 1109.150],
+    ["met5", 1.000, 1188.590],
+    ["met5", 1.000, 1268.030],
+    ["met5", 1.000, 1347.470],
+    ["met5", 1.000, 1426.910],
+    ["met5", 1.000, 1506.350],
+    ["met5", 1.000, 1585.790],
+    ["met5", 1.000, 1665.230],
+    ["met5", 1.000, 1744.670],
+    ["met5", 1.000, 1824.110],
+    ["met5", 1.000, 1903.550],
+    ["met5", 1.000, 1982.990],
+    ["met5", 3074.600, 76.430],
+    ["met5", 3074.600, 155.870],
+    ["met5", 3074.600, 235.310],
+    ["met5", 3074.600, 314.750],
+    ["met5", 3074.600, 394.190],
+    ["met5", 3074.600, 473.630],
+    ["met5", 3074.600, 553.070],
+    ["met5", 3074.600, 632.510],
+    ["met5", 3074.600, 711.950],
+    ["met5", 3074.600, 791.390],
+    ["met5", 3074.600, 870.830],
+    ["met5", 3074.600, 950.270],
+    ["met5", 3074.600, 1029.710],
+    ["met5", 3074.600, 1109.150],
+    ["met5", 3074.600, 1188.590],
+    ["met5", 3074.600, 1268.030],
+    ["met5", 3074.600, 1347.470],
+    ["met5", 3074.600, 1426.910],
+    ["met5", 3074.600, 1506.350],
+    ["met5", 3074.600, 1585.790],
+    ["met5", 3074.600, 1665.230],
+    ["met5", 3074.600, 1744.670],
+    ["met5", 3074.600, 1824.110],
+    ["met5", 3074.600, 1903.550],
+    ["met5", 3074.600, 1982.990],
 ]
 sources.VGND = [
-    ["met5", 1.000, 2031.965],
-    ["met5", 3090.920, 2031.965],
-    ["met5", 1.000, 1967.655],
-    ["met5", 3090.920, 1967.655],
-    ["met5", 1.000, 1903.345],
-    ["met5", 3090.920, 1903.345],
-    ["met5", 1.000, 1839.035],
-    ["met5", 3090.920, 1839.035],
-    ["met5", 1.000, 1774.725],
-    ["met5", 3090.920, 1774.725],
-    ["met5", 1.000, 1710.415],
-    ["met5", 3090.920, 1710.415],
-    ["met5", 1.000, 1646.105],
-    ["met5", 3090.920, 1646.105],
-    ["met5", 1.000, 1581.795],
-    ["met5", 3090.920, 1581.795],
-    ["met5", 1.000, 1517.485],
-    ["met5", 3090.920, 1517.485],
-    ["met5", 1.000, 1453.175],
-    ["met5", 3090.920, 1453.175],
-    ["met5", 1.000, 1388.865],
-    ["met5", 3090.920, 1388.865],
-    ["met5", 1.000, 1324.555],
-    ["met5", 3090.920, 1324.555],
-    ["met5", 1.000, 1260.245],
-    ["met5", 3090.920, 1260.245],
-    ["met5", 1.000, 1195.935],
-    ["met5", 3090.920, 1195.935],
-    ["met5", 1.000, 1131.625],
-    ["met5", 3090.920, 1131.625],
-    ["met5", 1.000, 1067.315],
-    ["met5", 3090.920, 1067.315],
-    ["met5", 1.000, 1003.005],
-    ["met5", 3090.920, 1003.005],
-    ["met5", 1.000, 938.695],
-    ["met5", 3090.920, 938.695],
-    ["met5", 1.000, 874.385],
-    ["met5", 3090.920, 874.385],
-    ["met5", 1.000, 810.075],
-    ["met5", 3090.920, 810.075],
-    ["met5", 1.000, 745.765],
-    ["met5", 3090.920, 745.765],
-    ["met5", 1.000, 681.455],
-    ["met5", 3090.920, 681.455],
-    ["met5", 1.000, 617.145],
-    ["met5", 3090.920, 617.145],
-    ["met5", 1.000, 552.835],
-    ["met5", 3090.920, 552.835],
-    ["met5", 1.000, 488.525],
-    ["met5", 3090.920, 488.525],
-    ["met5", 1.000, 424.215],
-    ["met5", 3090.920, 424.215],
-    ["met5", 1.000, 359.905],
-    ["met5", 3090.920, 359.905],
-    ["met5", 1.000, 295.595],
-    ["met5", 3090.920, 295.595],
-    ["met5", 1.000, 231.285],
-    ["met5", 3090.920, 231.285],
-    ["met5", 1.000, 166.975],
-    ["met5", 3090.920, 166.975],
-    ["met5", 1.000, 102.665],
-    ["met5", 3090.920, 102.665],
-    ["met5", 1.000, 38.355],
-    ["met5", 3090.920, 38.355],
+    ["met5", 1.000, 36.710],
+    ["met5", 1.000, 116.150],
+    ["met5", 1.000, 195.590],
+    ["met5", 1.000, 275.030],
+    ["met5", 1.000, 354.470],
+    ["met5", 1.000, 433.910],
+    ["met5", 1.000, 513.350],
+    ["met5", 1.000, 592.790],
+    ["met5", 1.000, 672.230],
+    ["met5", 1.000, 751.670],
+    ["met5", 1.000, 831.110],
+    ["met5", 1.000, 910.550],
+    ["met5", 1.000, 989.990],
+    ["met5", 1.000, 1069.430],
+    ["met5", 1.000, 1148.870],
+    ["met5", 1.000, 1228.310],
+    ["met5", 1.000, 1307.750],
+    ["met5", 1.000, 1387.190],
+    ["met5", 1.000, 1466.630],
+    ["met5", 1.000, 1546.070],
+    ["met5", 1.000, 1625.510],
+    ["met5", 1.000, 1704.950],
+    ["met5", 1.000, 1784.390],
+    ["met5", 1.000, 1863.830],
+    ["met5", 1.000, 1943.270],
+    ["met5", 1.000, 2022.710],
+    ["met5", 3074.600, 36.710],
+    ["met5", 3074.600, 116.150],
+    ["met5", 3074.600, 195.590],
+    ["met5", 3074.600, 275.030],
+    ["met5", 3074.600, 354.470],
+    ["met5", 3074.600, 433.910],
+    ["met5", 3074.600, 513.350],
+    ["met5", 3074.600, 592.790],
+    ["met5", 3074.600, 672.230],
+    ["met5", 3074.600, 751.670],
+    ["met5", 3074.600, 831.110],
+    ["met5", 3074.600, 910.550],
+    ["met5", 3074.600, 989.990],
+    ["met5", 3074.600, 1069.430],
+    ["met5", 3074.600, 1148.870],
+    ["met5", 3074.600, 1228.310],
+    ["met5", 3074.600, 1307.750],
+    ["met5", 3074.600, 1387.190],
+    ["met5", 3074.600, 1466.630],
+    ["met5", 3074.600, 1546.070],
+    ["met5", 3074.600, 1625.510],
+    ["met5", 3074.600, 1704.950],
+    ["met5", 3074.600, 1784.390],
+    ["met5", 3074.600, 1863.830],
+    ["met5", 3074.600, 1943.270],
+    ["met5", 3074.600, 2022.710],
 ]
