@@ -45,6 +45,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in mux-D scan flops after the floorplan and stitches the chains after global placement"
 
+# RTL COMPARISON
+[[retimed]]
+registers = ["g_lane*.u_lane.u_coefgen.*", "g_lane*.u_lane.u_list.*", "g_lane*.u_lane.u_decoder.*",
+             "g_lane*.u_lane.u_walker.*", "g_lane*.u_lane.u_refine.*", "g_lane*.u_lane.u_banks.*",
+             "g_lane*.u_lane.u_bitbuf.*", "g_lane*.u_lane.cand0_hot*", "g_lane*.u_lane.cand1_hot*",
+             "g_lane*.u_lane.item_ready*", "u_merger.queue_tag_q*"]
+reason = "synthesis keeps every register by name, but the reading of the RTL names some of them after the nets that they drive (item_ready, cand0_hot) and flattens the arrays of two of the five identical lanes (ctx_state[116] for ctx_state[19][2]), so their next states cannot be paired; the project proves the synthesized netlist equal to the RTL, and the routed netlist equal to the synthesized one, register by register"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
