@@ -121,12 +121,12 @@ $(PNR)/%.odb: $(STAMPS)/%.hash
 $(PNR)/3_place.def: $(PNR)/3_place.odb
 
 # ROUTED DESIGN CHECK
-# Slack at both corners from extracted wires, opens and the router's markers, less what
-# signoff/pending lists.
-route-check: $(PNR)/5_route.odb
+# Slack at both corners from extracted wires, opens and the router's markers of the final routed
+# database, less what signoff/pending lists.
+route-check: $(PNR)/6_final.odb
 	rm -rf $(PNR)/route_check
 	$(ROUTE_CHECK_RUN) > $(PNR)/logs/route_check.log 2>&1 || { tail -20 $(PNR)/logs/route_check.log; false; }
-	python3 scripts/flow_gate.py $(PNR)/route_check/figures.txt $(PNR)/5_route_drc.rpt
+	python3 scripts/flow_gate.py $(PNR)/route_check/figures.txt $(PNR)/6_final_drc.rpt
 
 # EQUIVALENCE
 # The netlist is that of the last stage that the flow reached, unless NETLIST names one.
@@ -243,7 +243,7 @@ ci-signoff-function:
 	$(SIGNOFF_RUN) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 ci-flow:
-	$(MAKE) route
+	$(MAKE) final
 	$(MAKE) route-check
 
 ci-equivalence:
