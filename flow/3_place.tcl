@@ -13,8 +13,14 @@ for {set column 1} {$column < $lane_count} {incr column} {
   create_blockage -region [list $west $band_y0 $east [expr {$list_y + $list_h}]] -soft
 }
 
+# The rows in the strip under each list bank are kept for the buffers of its read data.
+foreach row $macro_rows {
+  set list_x [lindex $row 4]
+  create_blockage -region [list $list_x $band_y0 [expr {$list_x + $list_w}] $list_y] -soft
+}
+
 set_placement_padding -global -left $place_padding -right $place_padding
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # GLOBAL PLACEMENT
 global_placement -skip_io -density $place_density

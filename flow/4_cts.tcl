@@ -1,12 +1,70 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 3_place
+set block [ord::get_db_block]
+
+# CLOCK GATES BESIDE THEIR LOADS
+# The placer leaves a clock gate near its enable logic, which can be a bank's width away from the
+# registers that it clocks. The gated branch then crosses the bank through the crowded channels,
+# and the detours made the output registers 2.4 ns late. Each gate moves to the median of its
+# loads before the tree is built, the gates that clock registers first, then the lane gates that
+# clock them.
+proc clock_gate_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+proc median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+set inner_gates {}
+set outer_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm GCLK] == "NULL"} {
+    continue
+  }
+  set outer 0
+  foreach load [clock_gate_loads $inst] {
+    if {[[$load getMaster] findMTerm GCLK] != "NULL"} {
+      set outer 1
+    }
+  }
+  if {$outer} {
+    lappend outer_gates $inst
+  } else {
+    lappend inner_gates $inst
+  }
+}
+
+set moved 0
+foreach gate [concat $inner_gates $outer_gates] {
+  set xs {}
+  set ys {}
+  foreach load [clock_gate_loads $gate] {
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  $gate setLocation [median $xs] [median $ys]
+  incr moved
+}
+detailed_placement
+puts "clock: $moved clock gates moved to the median of their loads"
 
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, which reached them 1.5 ns before the
 # registers. Their clock pins are taken off the tree and later hung on register leaves of the
 # same clock net, which is the lane's gated clock, so that the logic stays the same.
-set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -98,7 +156,6 @@ foreach pair $macro_clock_pins {
   incr count
 }
 puts "clock: [llength $macro_clock_pins] macro clock pins buffered beside the nearest register leaf of their own clock net"
-set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE

@@ -17,7 +17,6 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 

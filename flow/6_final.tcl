@@ -9,11 +9,14 @@ foreach {layer adjustment} $layer_adjustments {
 # ROUTED REPAIR
 # Slew, load, setup and hold are repaired on extracted wires, and each round is routed and
 # extracted again. Repairs timed on global route estimates had left long routed nets unbuffered.
-repair_routed_timing -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rc_rules_max -exact] \
-  -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
-  -route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $drt_iterations \
-    -output_drc $results/6_final_drc.rpt]
+router_step routed_repair
+
+# ANTENNAS AFTER THE LAST REPAIR
+# Cells that the routed repair adds can leave long nets over the ratio, so the repair of the route
+# stage runs once more with its margin, and the nets that it changes are routed again.
+repair_antennas $diode_master -ratio_margin $antenna_margin
+detailed_route -output_drc $results/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+  -droute_end_iter $drt_iterations -verbose 1
 check_antennas -report_file $results/6_final_antenna.rpt
 
 # FILL

@@ -5,6 +5,7 @@ import re
 import sys
 
 MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
+CELLS = "sky130_fd_sc_hd"
 GATE_AREA = "0.06"
 
 
@@ -18,6 +19,24 @@ def lef_with_gate_area(text):
             indent = re.match(r"(\s*)", line).group(1)
             out.append(f"{indent}ANTENNAGATEAREA {GATE_AREA} ;")
     return "\n".join(out) + "\n"
+
+
+def cells_without_diode_gate(text):
+    # The kit gives its antenna diodes a gate area besides their diffusion area. The router adds
+    # it to the gate area of every net that a diode joins, while sign-off's check counts the
+    # diode as diffusion alone, so the router passed nets up to eight times over the met4 side
+    # ratio. The diodes lose the gate area in the router's copy.
+    out = []
+    in_diode = False
+    dropped = 0
+    for line in text.splitlines():
+        if line.startswith("MACRO "):
+            in_diode = line.split()[1].startswith(CELLS + "__diode_")
+        if in_diode and re.match(r"\s*ANTENNAGATEAREA\b", line):
+            dropped += 1
+            continue
+        out.append(line)
+    return "\n".join(out) + "\n", dropped
 
 
 def liberty_without_pin_slew(text):
@@ -34,6 +53,14 @@ def main():
 
     kit = os.path.join(args.pdk, "libs.ref", "sky130_sram_macros")
     os.makedirs(args.out, exist_ok=True)
+
+    with open(os.path.join(args.pdk, "libs.ref", CELLS, "lef", CELLS + ".lef")) as handle:
+        cells, dropped = cells_without_diode_gate(handle.read())
+    if dropped == 0:
+        sys.exit(f"no gate area found on the diodes of {CELLS}.lef")
+    with open(os.path.join(args.out, CELLS + ".lef"), "w") as handle:
+        handle.write(cells)
+
     for name in MACROS:
         with open(os.path.join(kit, "lef", name + ".lef")) as handle:
             lef = lef_with_gate_area(handle.read())

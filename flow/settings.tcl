@@ -1,7 +1,7 @@
 # KIT
 set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set cell_lef $::env(FLOW_VIEWS)/sky130_fd_sc_hd.lef   ;# run-time copy, diodes without gate area
 set lib_slow $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set lib_fast $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set rc_rules_max $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -16,7 +16,10 @@ set tie_master sky130_fd_sc_hd__conb_1
 set diode_master sky130_fd_sc_hd__diode_2
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
-set dont_use {*probe* *lpflow*}
+# and2_0 has its npc shape close to the cell edge and broke npc.2 beside its neighbours, so the
+# repairs leave it out and any instance keeps a free site on each side, as the tie cell does.
+set dont_use {*probe* *lpflow* *__and2_0}
+set padded_masters [list $tie_master sky130_fd_sc_hd__and2_0]
 set gcell 6.9                         ;# global route tile, 15 met2 pitches
 
 # FLOORPLAN
@@ -33,7 +36,10 @@ set bank_gap_min 120.0
 set end_gap_ratio 1.0                 ;# west and east end regions against the inner gaps
 set halo_x 10.0                       ;# beside macros, where their data pins face the gaps
 set halo_y 15.0                       ;# above and below macros
-set list_strip [expr {2 * $halo_y}]   ;# under each list bank: two halos and no rows
+# The list bank's read data pins face the strip under it, and each may drive only 27.6 fF, so the
+# strip keeps five rows between its two halos for their buffers. Five rows (13.6 um, two routing
+# tiles less 0.2 um) leave the bank's top edge where it lay against the tiles.
+set list_strip [expr {2 * $halo_y + 5 * $row_height}]
 set channel_min 60.0                  ;# east-west channel above the list banks
 set bank_patterns {bank0 {g_bank\\?\[0\\?\]} bank1 {g_bank\\?\[1\\?\]} list {\.u_list\.}}
 set lane_pattern {\\?\[([0-9]+)\\?\]}  ;# first index in the path, escaped or not
@@ -67,6 +73,7 @@ set constant_test_ports {scan_en test_mode}   ;# held by case analysis in both s
 set place_density 0.62
 set place_padding 1
 set hold_margin 0.10
+set setup_margin 0.10                 ;# routed repair, for sign-off's own extraction
 set slew_margin 20
 set cap_margin 20
 

@@ -29,6 +29,7 @@ proc read_constraints {} {
 
 proc load_stage {name {tree_built 0}} {
   read_db $::results/$name.odb
+  set_placement_padding -masters $::padded_masters -left 1 -right 1
   set ::clock_tree_built $tree_built
   read_constraints
   if {$tree_built} {
@@ -73,6 +74,15 @@ proc extracted_timing {name} {
   write_spef $::results/${name}_fast.spef
   read_spef -corner slow $::results/${name}_slow.spef
   read_spef -corner fast $::results/${name}_fast.spef
+}
+
+# Steps that only the router has stand in the tool folder, one file a step, which the make include
+# names in FLOW_TOOL_STEPS. They run at the top level, with the settings in view.
+proc router_step {name} {
+  if {![info exists ::env(FLOW_TOOL_STEPS)]} {
+    error "FLOW_TOOL_STEPS is not set, so the router step $name cannot run"
+  }
+  uplevel #0 [list source [file join $::env(FLOW_TOOL_STEPS) $name.tcl]]
 }
 
 proc write_stage {name} {
