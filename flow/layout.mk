@@ -2,10 +2,17 @@
 KLAYOUT_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 KIT_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach macro,$(MACROS),$(KIT)/sky130_sram_macros/gds/$(macro).gds)
 
+# KLayout takes relative LEF paths from the DEF's folder, and a macro whose LEF it misses is
+# placed without its size, off its site, with a warning only. Every path is made absolute, and
+# the merge stops on a missing file or on that warning.
+GDS_INPUTS = $(abspath $(PNR)/6_final.def $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(KIT_GDS))
+
 $(PNR)/6_final.gds: $(PNR)/6_final.odb flow/gds_merge.py
-	klayout -zz -r flow/gds_merge.py -rd design=$(PNR)/6_final.def -rd out=$@ -rd layer_map=$(KLAYOUT_MAP) \
-		-rd lefs='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)' -rd gds='$(KIT_GDS)' > $(PNR)/logs/gds.log 2>&1 \
+	@for file in $(GDS_INPUTS); do test -f $$file || { echo "GDS merge: no file $$file"; exit 1; }; done
+	klayout -zz -r flow/gds_merge.py -rd design=$(abspath $(PNR)/6_final.def) -rd out=$@ -rd layer_map=$(KLAYOUT_MAP) \
+		-rd lefs='$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))' -rd gds='$(abspath $(KIT_GDS))' > $(PNR)/logs/gds.log 2>&1 \
 		|| { tail -20 $(PNR)/logs/gds.log; false; }
+	@! grep -m 5 "Macro not found in LEF" $(PNR)/logs/gds.log || { rm -f $@; false; }
 
 # PICTURES AND MAPS
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
