@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the requirements,
 through it and recomputing its budgets. A second reading added the cases R-1 to R-5. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or run that covers it. A row
 whose cover is not yet run says so. Every bench run named below passes on the RTL and in the gate
-simulation of the first whole sign-off run (R05).
+simulation of the whole sign-off runs R05, R07 and R09.
 
 Findings
 --------
@@ -83,14 +83,15 @@ Findings
      - high
      - Next-decision candidates registered with their LPS ranges and shifts, so the loop is a select,
        one addition, the shift and the write-back mux.
-     - R05: the worst paths at ss are in the walker and the bit buffer, and the decoder loop is not
-       among the paths listed; a report of the loop itself is still to be kept
+     - R09: the loop from ``offset_q`` and ``cur_lps_q`` back to ``range_q`` has +0.295 ns of slack
+       at ss on the routed layout (+0.859 ns in R07); the worst register path of the block is
+       elsewhere
    * - DR-11
      - A lane needs about 255,000 um2 at 55%, and its band slice holds only about 120,000 um2.
      - medium
      - A lane's region is its band slice plus its gaps, with cell and track budgets.
-     - R05: region utilization 58.8 to 67.0% and the channel usage map; the 55% start is still
-       open (R02)
+     - R08: the block routes from the 55% start; R09: region utilization 59.5 to 73.4% after
+       placement and the channel usage map of the final database
    * - R-1
      - After truncation, or with a damaged segment, a lane needs more or fewer words than its segment
        has, and can wait for words that never come.
@@ -112,8 +113,8 @@ Findings
      - Budgets count from the mean clock arrival at the registers, as the limits require. The
        integration notes give the measured insertion delay of the port registers, which the chip's tree
        must match at the storage controller.
-     - still open: R05 gives a mean latency of 5.74 ns at ss and a port skew of 2.40 ns, which
-       must shrink before the figure goes into the integration notes
+     - R09: port registers within 0.17 ns of the mean arrival at ss, with the clock gates moved to
+       their loads (2.40 ns in R05); the mean arrivals are in the integration notes
    * - R-4
      - A segment, or a rejected configuration, as the first packet after reset stops the stream when
        the enables reset to zero.

@@ -17,10 +17,12 @@ R05    first whole sign-off        GDS              -2.624    -298.7     -0.010 
 R06    macro clocks on lane clock  GDS              -3.552    -1131      +0.053     0          0          1.33
 R07    walker step path (53%)      GDS              +0.101    0          +0.109     0          0          1.28
 R08    outline at 55%, freeze      GDS              -0.155    -0.204     +0.091     0          0          1.28
+R09    whole sign-off, frozen      GDS              +0.204    0          +0.086     0          0          1.28
 =====  ==========================  ===============  ========  =========  =========  =========  =========  ===========
 
 Records: ``r01_sizing.rst``, ``r02_first_layout.rst``, ``r03_first_signoff_timing.rst``,
 ``r04_extracted_timing.rst``, ``r05_first_signoff.rst``, ``r06_macro_clock_fix.rst``,
-``r07_walker_step.rst``, ``r08_freeze_outline.rst``. R06 to R08 give the flow's own figures on
-extracted wires and the router's marker count. The layout of R07 also had a whole sign-off run,
-whose figures its record gives.
+``r07_walker_step.rst``, ``r08_freeze_outline.rst``, ``r09_release.rst``. R06 to R08 give the
+flow's own figures on extracted wires and the router's marker count. The layout of R07 also had a
+whole sign-off run, whose figures its record gives. ``signoff.csv`` holds the figures that the
+sign-off command recorded in R09.
