@@ -33,7 +33,10 @@ VIEWS_RUN = env VIEWS_OUT='$(HANDOFF)' VIEWS_TOP='$(TOP)' VIEWS_CORNER='$(1)' VI
 	laypnr -threads $(THREADS) -exit tools/views.tcl
 
 # ROUTED DESIGN CHECK
-ROUTE_CHECK_RUN = env CHECK_OUT='$(PNR)/route_check' CHECK_ODB='$(PNR)/6_final.odb' CHECK_SDC='$(SYNTH)/$(TOP).sdc' \
+# The check times the func mode, as sign-off does, with scan_en and test_mode held by the
+# constraints. Left free, scan_en's buffer tree into every clock gate's test enable reads as a
+# setup path of 14 ns that no mode has.
+ROUTE_CHECK_RUN = env SDC_MODE=func CHECK_OUT='$(PNR)/route_check' CHECK_ODB='$(PNR)/6_final.odb' CHECK_SDC='$(SYNTH)/$(TOP).sdc' \
 	CHECK_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)' \
 	CHECK_SLOW_LIBS='$(LIB_SLOW) $(MACRO_LIBS)' CHECK_FAST_LIBS='$(LIB_FAST) $(MACRO_LIBS)' \
 	CHECK_RC_MAX='$(RC_RULES)/rules.openrcx.sky130A.max.calibre' CHECK_RC_MIN='$(RC_RULES)/rules.openrcx.sky130A.min.calibre' \
