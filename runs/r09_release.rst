@@ -99,6 +99,11 @@ Own checks on this layout
 * ``make reset-test``: no control output is unknown after reset, in four-state simulation of the
   RTL and of the final netlist.
 * ``make layout-reports``: region utilization, clock arrivals and the channel usage map below.
+* CI (``.ci/run`` from a clean clone of commit ``5bb80db``, with an empty home folder): 8 passed,
+  0 failed in 12 minutes. Its check of the final database reads setup +0.100 ns and hold
+  +0.061 ns in ``func`` mode, with no wiring fault and no router marker. The first try, on
+  ``fcb6fd5``, failed that check at -14.57 ns, since it timed ``scan_en`` as free; the check now
+  reads the ``func`` mode.
 
 Clock arrivals at ss from the tree stage (``flow/clock_report.py``):
 
