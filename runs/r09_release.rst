@@ -75,7 +75,7 @@ power on the workload              229.4 mW at tt (estimate: the SRAMs' power is
 coverage                           98.3% of lines, 98.7% of branches
 mutants                            30 of 30 and 20 of 20 in control logic caught
 rtl comparison                     pass; 95 of 70,372 points rest on random cycles
-cells (synthesis), registers       83,593 (gatesyn's count), 22,997
+cells (synthesis), registers       83,593 (synthesis report), 22,997
 die, utilization                   3075.60 x 2050.40 um (6.306 mm2); 54.6% at the floorplan,
                                    63.1% after placement
 cell area, wire length             1.279 mm2, 6.94 m
