@@ -23,9 +23,15 @@ set_placement_padding -global -left $place_padding -right $place_padding
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # GLOBAL PLACEMENT
-global_placement -skip_io -density $place_density
+# The placer counts the padding that legalization keeps beside each cell, and its routability
+# mode may raise the density to place_max_density only. Without both, the gaps between the banks
+# filled to 95% before padding, and legalization took cells up to 790 um away, which made the
+# 9 ns of placed negative slack.
+set padding [list -pad_left $place_padding -pad_right $place_padding]
+global_placement -skip_io -density $place_density {*}$padding
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -corner_avoidance 0
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}$padding \
+  -routability_max_density $place_max_density
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -37,6 +43,12 @@ buffer_ports
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# SETUP REPAIR
+# The decoder loop and the bit buffers missed by up to 9 ns on the placement before any repair,
+# the paths of the slowest lane sized for far shorter wires. Repaired here, the placed timing is
+# judged as it stands, and the tree stage starts near its target.
+repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -71,6 +71,7 @@ set constant_test_ports {scan_en test_mode}   ;# held by case analysis in both s
 
 # PLACEMENT
 set place_density 0.62
+set place_max_density 0.80           ;# cap on the routability mode's local density
 set place_padding 1
 set hold_margin 0.10
 set setup_margin 0.10                 ;# routed repair, for sign-off's own extraction
