@@ -167,7 +167,9 @@ wire_values
 
 # TIMING REPAIR
 estimate_parasitics -placement
-repair_clock_nets
+# Clock nets over clock_wire_max get repeaters: the macro clock buffers join the tree after it is
+# built, on nets that the builder sized without them, and gated branches can span two places.
+repair_clock_nets -max_wire_length $clock_wire_max
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin

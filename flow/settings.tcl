@@ -84,6 +84,7 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_cluster_size 24
 set cts_cluster_diameter 60
 set macro_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_wire_max 400               ;# um of unbuffered clock wire; the default of 2192 left 0.9 to 1.6 ns slews
 
 # ROUTING
 set signal_layers met1-met4
