@@ -19,6 +19,10 @@ detailed_route -output_drc $results/6_final_drc.rpt -bottom_routing_layer met1 -
   -droute_end_iter $drt_iterations -verbose 1
 check_antennas -report_file $results/6_final_antenna.rpt
 
+# DIODES FOR THE OPEN ANTENNA CHECK
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir antenna_diodes.tcl]
+
 # FILL
 filler_placement [concat $decap_masters $fill_masters]
 global_connect

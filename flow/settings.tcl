@@ -91,4 +91,5 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.25 met4 0.15}
 set antenna_margin 30
+set antenna_rounds 3                 ;# diode rounds for the open antenna check
 set drt_iterations 64
