@@ -82,7 +82,8 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
+  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+  -balance_levels
 
 # Register leaves below a clock net: nets reached from it through buffers alone.
 proc register_leaves {root} {
@@ -114,9 +115,11 @@ proc register_leaves {root} {
   return $leaves
 }
 
-# Each macro clock pin gets a buffer of its own beside it, fed from the input of the nearest
-# leaf driver. Hung on the leaf net itself, the macro pins loaded one leaf to over 1 ns of slew
-# and made the registers on it late.
+# Each macro clock pin gets a buffer of its own, fed from the input of the nearest leaf driver
+# and placed beside that driver, so that it alone drives the wire to the macro. Hung on the leaf
+# net itself, the macro pins loaded one leaf to over 1 ns of slew and made the registers on it
+# late. Placed at the macro pin, the buffers drew their feed nets out by up to 1.2 mm, to 0.90 ns
+# of slew (R09).
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set count 0
 foreach pair $macro_clock_pins {
@@ -151,7 +154,8 @@ foreach pair $macro_clock_pins {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm X] connect $net
   $iterm connect $net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  lassign [[$best getInst] getLocation] x y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr count
 }
@@ -167,9 +171,7 @@ wire_values
 
 # TIMING REPAIR
 estimate_parasitics -placement
-# Clock nets over clock_wire_max get repeaters: the macro clock buffers join the tree after it is
-# built, on nets that the builder sized without them, and gated branches can span two places.
-repair_clock_nets -max_wire_length $clock_wire_max
+repair_clock_nets
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin

@@ -11,12 +11,14 @@ foreach {layer adjustment} $layer_adjustments {
 # extracted again. Repairs timed on global route estimates had left long routed nets unbuffered.
 router_step routed_repair
 
-# ANTENNAS AFTER THE LAST REPAIR
+# ANTENNAS AFTER THE SETUP REPAIR
 # Cells that the routed repair adds can leave long nets over the ratio, so the repair of the route
-# stage runs once more with its margin, and the nets that it changes are routed again.
+# stage runs once more with its margin, and the nets that it changes are routed again. Its load
+# gates and repeaters add load, so hold and the limits are repaired once more after it.
 repair_antennas $diode_master -ratio_margin $antenna_margin
 detailed_route -output_drc $results/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
   -droute_end_iter $drt_iterations -verbose 1
+router_step routed_hold
 check_antennas -report_file $results/6_final_antenna.rpt
 
 # DIODES FOR THE OPEN ANTENNA CHECK

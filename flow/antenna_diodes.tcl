@@ -3,9 +3,11 @@
 # read some nets into SRAM input pins differently: in run R09 one net stood at 937.6 against the
 # met4 side-area ratio of 400 in OpenROAD's reading, where the router counted the driver's
 # diffusion and read 259 against 2778. Each round writes the DEF, has OpenROAD check it
-# (flow/antenna_check.tcl), puts a diode beside every pin that its report names, routes those nets
-# again and checks once more, up to antenna_rounds times. The nets that still break a ratio are
-# printed; sign-off judges them.
+# (flow/antenna_check.tcl), mends every pin that its report names, routes those nets again and
+# checks once more, up to antenna_rounds times. A standard cell's pin gets a diode beside it. An
+# SRAM pin gets a buffer beside it, so that its own net is short: on such pins OpenROAD counted
+# no diffusion, neither the driver's nor that of three diodes on the same net (R11). The nets that
+# still break a ratio are printed, and sign-off judges them.
 
 proc open_antenna_report {round} {
   set def $::results/6_final_antenna_$round.def
@@ -40,7 +42,7 @@ proc open_antenna_report {round} {
 proc antenna_report_pins {report} {
   set pins {}
   if {![file exists $report]} {
-    return $pins
+    error "no antenna report $report"
   }
   set handle [open $report]
   set net ""
@@ -61,11 +63,13 @@ proc antenna_report_pins {report} {
   return [lsort -unique $pins]
 }
 
-proc place_antenna_diodes {pins round} {
+proc mend_antenna_pins {pins round} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::diode_master]
+  set buffer_master [[ord::get_db] findMaster $::antenna_buffer]
+  set buffered 0
   set nets {}
-  set diodes {}
+  set added {}
   set index 0
   foreach pair $pins {
     lassign $pair net_name pin_name
@@ -77,19 +81,31 @@ proc place_antenna_diodes {pins round} {
     }
     set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
     lassign [$iterm getAvgXY] found x y
-    set diode [odb::dbInst_create $block $master antenna_diode_${round}_$index]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect $net
-    lappend diodes $diode
+    if {[[$inst getMaster] isBlock] && [lsearch -exact $::antenna_buffered $pin_name] < 0} {
+      set cell [odb::dbInst_create $block $buffer_master antenna_buffer_${round}_$index]
+      set short [odb::dbNet_create $block antenna_net_${round}_$index]
+      $iterm disconnect
+      $iterm connect $short
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $short
+      lappend nets $short
+      lappend ::antenna_buffered $pin_name
+      incr buffered
+    } else {
+      set cell [odb::dbInst_create $block $master antenna_diode_${round}_$index]
+      [$cell findITerm DIODE] connect $net
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend added $cell
     lappend nets $net
     incr index
   }
   global_connect
-  # Only the diodes move: the other cells keep their places and their routes.
+  # Only the new cells move: the others keep their places and their routes.
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
       $inst setPlacementStatus FIRM
       lappend held $inst
     }
@@ -107,12 +123,13 @@ proc place_antenna_diodes {pins round} {
   global_route -end_incremental
   detailed_route -output_drc $::results/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
     -droute_end_iter $::drt_iterations -verbose 1
-  puts "open antenna check: round $round put [llength $diodes] diodes beside [llength [lsort -unique $nets]] nets"
+  puts "open antenna check: round $round put [expr {[llength $added] - $buffered}] diodes and $buffered buffers beside [llength $pins] pins"
 }
 
+set antenna_buffered {}
 set pins [open_antenna_report 0]
 for {set round 1} {$round <= $antenna_rounds && [llength $pins] > 0} {incr round} {
-  place_antenna_diodes $pins $round
+  mend_antenna_pins $pins $round
   set pins [open_antenna_report $round]
 }
 puts "open antenna check: [llength $pins] pins over a ratio after the last round"

@@ -83,13 +83,14 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_cluster_size 24
 set cts_cluster_diameter 60
+set cts_buffer_distance 350          ;# um; a gated branch 640 um long reached 1.57 ns of slew (R09)
 set macro_clock_buffer sky130_fd_sc_hd__clkbuf_8
-set clock_wire_max 400               ;# um of unbuffered clock wire; the default of 2192 left 0.9 to 1.6 ns slews
 
 # ROUTING
 set signal_layers met1-met4
 set clock_layers met3-met4
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.25 met4 0.15}
 set antenna_margin 30
-set antenna_rounds 3                 ;# diode rounds for the open antenna check
+set antenna_rounds 3                 ;# rounds of the open antenna check
+set antenna_buffer sky130_fd_sc_hd__buf_2
 set drt_iterations 64
