@@ -11,8 +11,9 @@ FLOW = os.path.dirname(os.path.abspath(__file__))
 ROTATED = {"W", "E", "FW", "FE"}
 UPRIGHT = {"N", "FS"}
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
-BUFFERS = re.compile(r"__(clkbuf|buf|dlygate\w*|clkdlybuf\w*)_\d+$")
-INVERTERS = re.compile(r"__(clkinv|inv)_\d+$")
+BUFFERS = re.compile(r"__(clkbuf|buf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+INVERTERS = re.compile(r"__(clkinv|clkinvlp|inv|bufinv)_\d+$")
+PLAIN_FLOPS = re.compile(r"__(dfxtp|dfrtp|dfrtn|dfstp|dfxbp|dfrbp|dfsbp|dfbbp|dfbbn)_\d+$")
 WEST = re.compile(r"^s_axis_")
 EAST = re.compile(r"^m_axis_")
 NORTH = re.compile(r"^(irq|err_flags)")
@@ -276,6 +277,13 @@ def check_scan(report, layout, settings):
                     tree_nets.append(output)
     report.check(len(tree_nets) > 1 and widest <= 100,
                  f"scan_en drives {len(tree_nets)} nets of a buffer tree, widest {widest} pins")
+
+    # Every scan flop takes its scan enable from that tree, and no plain flop is left.
+    tree = set(tree_nets)
+    enabled = {inst for net in tree for inst, pin in loads.get(net, []) if pin == "SCE" and inst in flops}
+    report.check(enabled == flops, f"scan_en reaches the SCE pins of {len(enabled)} of {len(flops)} scan flops")
+    plain = sorted(name for name, entry in layout.components.items() if PLAIN_FLOPS.search(entry[0]))
+    report.check(not plain, f"{len(plain)} flops without scan" + (f", {plain[0]} among them" if plain else ""))
 
 
 def check_settings(report, settings):

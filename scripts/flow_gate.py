@@ -19,7 +19,9 @@ def pending_rows(path):
 
 
 def listed(rows, key):
-    return [row for row in rows if fnmatch.fnmatchcase(key, row) or fnmatch.fnmatchcase(key, row + ":*")]
+    # A row names its check at least (design:check); the design's name alone covers nothing.
+    return [row for row in rows if ":" in row
+            and (fnmatch.fnmatchcase(key, row) or fnmatch.fnmatchcase(key, row + ":*"))]
 
 
 def read_figures(path):
@@ -50,6 +52,11 @@ def main():
         if key not in figures:
             raise SystemExit(f"{args.figures}: no figure {key}")
     rows = pending_rows(args.pending)
+
+    # The timer reads a slack of about 1e39 ns where no path is constrained.
+    for key in ("setup_slack_ns", "hold_slack_ns"):
+        if abs(figures[key]) > 1000.0:
+            raise SystemExit(f"{args.figures}: {key} is {figures[key]:.3g}, so no path was timed")
 
     checks = [
         ("setup slack", figures["setup_slack_ns"] >= 0.0, f"{figures['setup_slack_ns']:.3f} ns",
