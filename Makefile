@@ -216,7 +216,8 @@ test: bench
 
 # CI
 # Each step runs even when an earlier one failed, so the summary shows every result.
-CI_STEPS := validate model signoff-function flow equivalence early floorplan-check power-sources
+CI_STEPS := validate model checks signoff-function flow equivalence early floorplan-check check-faults \
+	power-sources
 
 ci:
 	@rm -f $(BUILD)/ci_summary.txt; passed=0; failed=0; \
@@ -231,7 +232,8 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci_summary.txt; \
 	test $$failed -eq 0
 
-.PHONY: ci-validate ci-model ci-signoff-function ci-flow ci-equivalence ci-early ci-floorplan-check ci-power-sources
+.PHONY: ci-validate ci-model ci-checks ci-signoff-function ci-flow ci-equivalence ci-early ci-floorplan-check \
+	ci-check-faults ci-power-sources
 
 ci-validate: validate
 
@@ -254,6 +256,14 @@ ci-early:
 
 ci-floorplan-check: $(PNR)/3_place.def
 	python3 $(FLOORPLAN_CHECK) $(PNR)/3_place.def
+
+# The project's own checks, each on good inputs and on inputs with a planted fault.
+ci-checks:
+	$(MAKE) -C tests/checks
+
+ci-check-faults: $(PNR)/3_place.def
+	$(MAKE) -C tests/checks placed PLACED_DEF=$(abspath $(PNR))/3_place.def VIEWS=$(abspath $(VIEWS)) \
+		WORK=$(abspath $(BUILD))/tests/checks
 
 # Coverage joined at RTL freeze.
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
