@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the requirements,
 through it and recomputing its budgets. A second reading added the cases R-1 to R-5. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or run that covers it. A row
 whose cover is not yet run says so. Every bench run named below passes on the RTL and in the gate
-simulation of the whole sign-off runs R05, R07 and R09.
+simulation of the whole sign-off runs R05, R07, R09 and R12.
 
 Findings
 --------
@@ -83,14 +83,14 @@ Findings
      - high
      - Next-decision candidates registered with their LPS ranges and shifts, so the loop is a select,
        one addition, the shift and the write-back mux.
-     - R09: the loop from ``offset_q`` and ``cur_lps_q`` back to ``range_q`` has +0.295 ns of slack
-       at ss on the routed layout (+0.859 ns in R07); the worst register path of the block is
-       elsewhere
+     - R12: the loop from ``offset_q`` and ``cur_lps_q`` back to ``range_q`` has +0.95 ns of slack
+       at ss on the signed-off layout (+0.295 ns in R09, +0.859 ns in R07); the worst register path
+       of the block is elsewhere
    * - DR-11
      - A lane needs about 255,000 um2 at 55%, and its band slice holds only about 120,000 um2.
      - medium
      - A lane's region is its band slice plus its gaps, with cell and track budgets.
-     - R08: the block routes from the 55% start; R09: region utilization 59.5 to 73.4% after
+     - R08: the block routes from the 55% start; R12: region utilization 59.9 to 70.9% after
        placement and the channel usage map of the final database
    * - R-1
      - After truncation, or with a damaged segment, a lane needs more or fewer words than its segment
@@ -113,8 +113,8 @@ Findings
      - Budgets count from the mean clock arrival at the registers, as the limits require. The
        integration notes give the measured insertion delay of the port registers, which the chip's tree
        must match at the storage controller.
-     - R09: port registers within 0.17 ns of the mean arrival at ss, with the clock gates moved to
-       their loads (2.40 ns in R05); the mean arrivals are in the integration notes
+     - R12: port registers within 0.13 ns of the mean arrival at ss in ``func`` (0.17 ns in R09,
+       2.40 ns in R05); the mean arrivals are in the integration notes
    * - R-4
      - A segment, or a rejected configuration, as the first packet after reset stops the stream when
        the enables reset to zero.

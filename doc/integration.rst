@@ -44,8 +44,9 @@ Clock and reset
   register and the 30 macro clock pins. The port budgets count from the mean clock arrival at the
   registers, so the chip's tree must give the storage controller and the inverse-transform block
   the block's insertion delay at its port registers, which each routed layout reports
-  (``clock.txt`` in the layout reports). In run R09 the mean arrival at the port registers is
-  5.79 ns at ss, 3.22 ns at tt and 2.11 ns at ff, with every port register within 0.18 ns of it.
+  (``clock.txt`` in the layout reports). In run R12 the mean arrival at the port registers is
+  6.51 ns at ss, 3.59 ns at tt and 2.37 ns at ff, with every port register within 0.14 ns of it
+  in ``func`` and within 0.19 ns in ``shift``.
 * ``rst_n`` is asynchronous, active low, and must stay low for at least four cycles. The block
   synchronizes its release.
 

@@ -18,11 +18,18 @@ R06    macro clocks on lane clock  GDS              -3.552    -1131      +0.053 
 R07    walker step path (53%)      GDS              +0.101    0          +0.109     0          0          1.28
 R08    outline at 55%, freeze      GDS              -0.155    -0.204     +0.091     0          0          1.28
 R09    whole sign-off, frozen      GDS              +0.204    0          +0.086     0          0          1.28
+R10    placement padding, clock    GDS              -0.174    -3.286     +0.048     0          not run    n/a
+       wire repeaters
+R11    tree repeaters by the tree  final database   +0.069    0          +0.083     0          not run    n/a
+       builder
+R12    whole sign-off, signed off  GDS              +0.069    0          +0.083     0          0          1.27
 =====  ==========================  ===============  ========  =========  =========  =========  =========  ===========
 
 Records: ``r01_sizing.rst``, ``r02_first_layout.rst``, ``r03_first_signoff_timing.rst``,
 ``r04_extracted_timing.rst``, ``r05_first_signoff.rst``, ``r06_macro_clock_fix.rst``,
-``r07_walker_step.rst``, ``r08_freeze_outline.rst``, ``r09_release.rst``. R06 to R08 give the
-flow's own figures on extracted wires and the router's marker count. The layout of R07 also had a
-whole sign-off run, whose figures its record gives. ``signoff.csv`` holds the figures that the
-sign-off command recorded in R09.
+``r07_walker_step.rst``, ``r08_freeze_outline.rst``, ``r09_release.rst``,
+``r10_placement_repair.rst``, ``r11_clock_repeaters.rst``, ``r12_release.rst``. R06 to R08 give
+the flow's own figures on extracted wires and the router's marker count. The layout of R07 also
+had a whole sign-off run, whose figures its record gives. R10 and R11 were judged by sign-off's
+``slack``, ``electrical``, ``clocks`` and (R10) ``antenna`` checks alone. ``signoff.csv`` holds the
+figures that the sign-off command recorded in R12.
