@@ -189,11 +189,24 @@ report_checks -path_delay max -format end -group_path_count 10
 report_design_area
 
 # CLOCK ARRIVALS
-# One line for each clock pin, slow corner, for the insertion and skew report.
+# One line for each clock pin, slow corner, for the insertion and skew report. Registers that the
+# stream and coefficient ports reach, or that reach them, are marked as port registers.
+set port_registers {}
+set data_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
+set data_outputs [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tvalid m_axis_tlast s_axis_tready irq err_flags[*]}]
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+               [get_fanin -to $data_outputs -startpoints_only -flat]] {
+  set inst [$pin instance]
+  if {$inst ne "NULL" && [get_full_name $inst] ne ""} {
+    dict set port_registers [get_full_name $inst] 1
+  }
+}
 set arrivals [open $results/4_cts_clock.tsv w]
-puts $arrivals "pin\tcell\tarrival_ns"
+puts $arrivals "pin\tcell\tarrival_ns\tport"
 foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0] [get_pins -hierarchical */clk1]] {
-  puts $arrivals "[get_full_name $pin]\t[get_property [$pin instance] ref_name]\t[get_property $pin arrival_max_rise]"
+  set inst [get_full_name [$pin instance]]
+  set port [dict exists $port_registers $inst]
+  puts $arrivals "[get_full_name $pin]\t[get_property [$pin instance] ref_name]\t[get_property $pin arrival_max_rise]\t$port"
 }
 close $arrivals
 

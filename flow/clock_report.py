@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import statistics
 
 
@@ -19,17 +20,26 @@ def main():
 
     groups = {}
     with open(args.arrivals) as handle:
-        next(handle)
-        for line in handle:
-            _pin, cell, arrival = line.rstrip("\n").split("\t")
+        header = next(handle).rstrip("\n").split("\t")
+        if header != ["pin", "cell", "arrival_ns", "port"]:
+            raise SystemExit(f"{args.arrivals}: unexpected header {header}")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
             try:
-                groups.setdefault(kind(cell), []).append(float(arrival))
+                _pin, cell, arrival, port = fields
+                arrival = float(arrival)
             except ValueError:
-                continue
+                raise SystemExit(f"{args.arrivals}:{number}: cannot read {line.strip()!r}")
+            # An unclocked pin reads as an infinite arrival.
+            if not math.isfinite(arrival) or port not in ("0", "1"):
+                raise SystemExit(f"{args.arrivals}:{number}: cannot read {line.strip()!r}")
+            groups.setdefault(kind(cell), []).append(arrival)
+            if port == "1" and kind(cell) == "registers":
+                groups.setdefault("port registers", []).append(arrival)
 
     lines = ["sinks              count  first (ns)  median (ns)  last (ns)  spread (ns)",
              "================  ======  ==========  ===========  =========  ==========="]
-    for name in ("registers", "macro clock pins", "clock gates"):
+    for name in ("registers", "port registers", "macro clock pins", "clock gates"):
         values = sorted(groups.get(name, []))
         if not values:
             continue
@@ -37,8 +47,14 @@ def main():
                      f"{values[-1]:9.3f}  {values[-1] - values[0]:11.3f}")
     registers = groups.get("registers", [])
     macros = groups.get("macro clock pins", [])
-    if registers and macros:
-        lines.append("")
+    ports = groups.get("port registers", [])
+    if not registers or not ports:
+        raise SystemExit(f"{args.arrivals}: no register or no port register arrivals")
+    lines.append("")
+    mean = statistics.mean(registers)
+    lines.append(f"Port registers against the register mean of {mean:.3f} ns: "
+                 f"{min(ports) - mean:+.3f} to {max(ports) - mean:+.3f} ns.")
+    if macros:
         lines.append(f"Macro clock pins against the register median: "
                      f"{min(macros) - statistics.median(registers):+.3f} to "
                      f"{max(macros) - statistics.median(registers):+.3f} ns.")

@@ -103,17 +103,22 @@ Own checks on this layout
   +0.092 ns in ``func`` mode, with no wiring fault and no router marker, and the floorplan
   check and its 32 planted faults pass.
 
-Clock arrivals at ss from the tree stage (``flow/clock_report.py``):
+Clock arrivals at ss from the tree stage, on placement estimates (``flow/clock_report.py``). The
+port register row was added after R12; it comes from a rebuild with the marking of port
+registers in the tree stage, whose final DEF is byte-identical to R12's (sha256 ``e6c1b69c...``).
 
 ================  ======  ==========  ===========  =========  ===========
 sinks              count  first (ns)  median (ns)  last (ns)  spread (ns)
 ================  ======  ==========  ===========  =========  ===========
 registers          22997       6.212        6.413      6.609        0.397
+port registers       170       6.343        6.438      6.469        0.126
 macro clock pins      30       6.278        6.393      6.738        0.460
 clock gates         1666       2.499        5.631      6.169        3.670
 ================  ======  ==========  ===========  =========  ===========
 
-The macro clock pins arrive -0.135 to +0.326 ns from the register median.
+The port registers arrive -0.069 to +0.057 ns from the register mean of 6.412 ns, and the macro
+clock pins -0.135 to +0.326 ns from the register median. Sign-off, on extracted wires, reads the
+port registers within 0.132 ns of their mean.
 
 Channel usage
 -------------

@@ -26,6 +26,11 @@ def power_sources(floorplan="floorplan.toml", config="config.toml"):
             os.path.join(folder, floorplan), os.path.join(folder, config)]
 
 
+def clock_report(arrivals):
+    return [sys.executable, os.path.join(ROOT, "flow", "clock_report.py"),
+            os.path.join(CASES, "clock_report", arrivals), "--out", os.devnull]
+
+
 def antenna(report):
     path = report if os.path.isabs(report) else os.path.join(CASES, "antenna", report)
     return [shutil.which("tclsh") or "tclsh", os.path.join(ROOT, "tests", "checks", "antenna_pins.tcl"),
@@ -78,6 +83,14 @@ TESTS = [
      (power_sources(config="config_no_power.toml"), r"config_no_power\.toml: no power sources")),
     ("power_sources/empty_floorplan", (power_sources(), r"agree"),
      (power_sources(floorplan="floorplan_empty.toml"), r"floorplan_empty\.toml: no power sources")),
+
+    ("clock_report/unread_arrival", (clock_report("arrivals.tsv"), r"^Port registers against the register mean "
+                                                                   r"of 6\.400 ns: -0\.200 to -0\.200 ns\.$"),
+     (clock_report("unread.tsv"), r"unread\.tsv:3: cannot read ")),
+    ("clock_report/old_header", (clock_report("arrivals.tsv"), r"^port registers +1 "),
+     (clock_report("old_header.tsv"), r"old_header\.tsv: unexpected header")),
+    ("clock_report/no_port_register", (clock_report("arrivals.tsv"), r"^port registers +1 "),
+     (clock_report("no_port.tsv"), r"no_port\.tsv: no register or no port register arrivals")),
 
     ("antenna/signoff_report", (antenna(os.path.join(FIXTURES, "antenna.rpt")), pins("signoff_report.pins")), None),
     ("antenna/no_violation", (antenna("empty.rpt"), pins("empty.pins")), None),
