@@ -24,7 +24,7 @@ legalization took it back to -5.40 ns. A DEF written before legalization showed 
 The placer did not count the one-site padding that legalization keeps beside every cell, and its
 routability mode raised the density of the gaps between the banks to 0.95. Legalization found no
 room there and took cells to the next free rows, one gap or one band away. On the worst path a
-nand4 of lane 4's FIFO read mux went 740 um east, and its net took 4.7 ns.
+nand4 of lane 4's FIFO read mux moved 738 um to the east end, and its output net took 4.7 ns.
 
 The placer now gets the padding (``-pad_left``, ``-pad_right``) and a cap of 0.80 on its local
 density (``place_max_density``).
@@ -39,8 +39,8 @@ repair, padding and cap         +0.74           0                225
 
 The first try, with the repair alone, failed global route (GRT-0232). With padding and cap,
 global route leaves 29,753 tracks over the adjusted capacity, all with free tracks, and the
-tightest tile is at 135% of what detailed routing fills, at the mouth of lane 1's north bank
-(759.0, 1338.6). Detailed routing ends with no violation.
+tightest tile is at 135% of what detailed routing fills, at the south-west corner of lane 1's
+north bank (759.0, 1338.6). Detailed routing ends with no violation.
 
 Clock wires and antennas
 ------------------------
