@@ -101,7 +101,8 @@ Own checks on this layout
 * CI (``.ci/run`` from a clean clone of commit ``b3413e5``, with an empty home folder): 10 passed,
   0 failed in 16 minutes. Its check of the final database reads setup +0.112 ns and hold
   +0.092 ns in ``func`` mode, with no wiring fault and no router marker, and the floorplan
-  check and its 32 planted faults pass.
+  check and its 32 planted faults pass. The same CI on commit ``c6313b1``, with the clock report's
+  tests, passed 10 of 10 in 15 minutes.
 
 Clock arrivals at ss from the tree stage, on placement estimates (``flow/clock_report.py``). The
 port register row was added after R12; it comes from a rebuild with the marking of port
