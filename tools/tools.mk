@@ -52,3 +52,9 @@ SIM_RUN = poppy sim --threads $(THREADS) -DFUNCTIONAL -DUNIT_DELAY= \
 SIGNOFF_HOME = /opt/signoff
 SIGNOFF_RUN = signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) -D views=$(VIEWS)
 SIGNOFF_VALIDATE = signoff validate
+
+# ECO PATCH CELLS
+# Each patch module of the ECO is synthesized on its own, for area, from the cells that the
+# design may use: $(1) module, $(2) netlist, $(3) source.
+ECO_CELLS_RUN = gatesyn --top $(1) --lib $(LIB_SLOW) --lef $(TECH_LEF) --threads $(THREADS) \
+	$(addprefix --dont-use ,$(DONT_USE)) --same-polarity -o $(2) $(3)
