@@ -50,6 +50,7 @@ FLOW_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(wild
 
 include tools/tools.mk
 -include tools/pnr.mk tools/dft.mk
+-include eco/eco.mk
 
 .PHONY: all synth macro-views views route-check floorplan place cts route final gds early equivalence bench test signoff \
 	scan-test reset-test \

@@ -1,0 +1,65 @@
+Truncation ECO
+==============
+
+The ECO revision adds quick-look truncation to the signed-off base revision. A configuration
+packet carries a 4-bit truncation field ``T``, which counts the low bitplanes to drop. Each lane
+decodes its block as before but stops writing coefficients once it has passed plane ``T``, and the
+output merger adds half a quantization step to every nonzero magnitude that it sends. With
+``T`` = 0 the ECO revision behaves exactly as the base revision.
+
+The base revision's RTL, scripts and database stay as they are. The change is the patch
+``eco/truncation.patch``, which make applies to a copy of the sources, and the layout change is a
+scripted stage on the routed base database (``eco/7_eco.tcl``).
+
+Function
+--------
+
+The field sits in bits 15 to 12 of the configuration word (``doc/interface.rst``). Its register
+is loaded together with the levels, bitplanes and enables, so it takes effect at the same barrier,
+and a rejected configuration leaves it as it was. Reset sets it to 0.
+
+For a coefficient ``c`` of magnitude ``a``, coded in ``P`` bitplanes, the ECO revision sends
+
+=====================================  ===========================================================
+case                                   coefficient sent
+=====================================  ===========================================================
+``T`` = 0                              ``c``, as the base revision
+``a >> T`` = 0                         0 (sign bit 0 and magnitude 0)
+otherwise                              sign of ``c``, magnitude ``((a >> T) << T) + 2^(T-1)``
+=====================================  ===========================================================
+
+``T`` of ``P`` or more drops every plane, so the whole block is sent as zeros. The tag, beat
+order, last flag and flags are those of the base revision, and so is the number of beats.
+
+Lane
+----
+
+* A decode write belongs to plane ``p`` when it is made by a decision of plane ``p``. Writes of
+  planes ``p`` < ``T`` are dropped at the decode write enable beside each bank (``p0_dec_we_q``).
+  The clear write enable (``p0_clr_we_q``), the drain reads and the list bank are never gated, so
+  a bank that clears while the other bank decodes a truncated block is still cleared (DR-8).
+* The magnitude written at plane ``p`` has its lowest one at bit ``p``: a significance decision
+  writes ``2^p``, and a refinement bit of 1 sets bit ``p`` of a magnitude whose bits below ``p``
+  are still zero. The bank control therefore drops a decode write when its magnitude has a one
+  in bits ``T-1`` to 0, and needs no plane register of its own.
+* After plane ``T`` the lane goes on decoding to the end of its block, as in the base revision.
+  The decisions of the dropped planes read coefficients that are no longer written and are not
+  the coded ones, which is harmless, because every pass ends after a bounded count of nodes and
+  coefficients whatever the decisions are, and the lane reads zeros past the last word and drops
+  leftover words (R-1). A sender that truncates the payload itself gives the same output.
+
+Output merger
+-------------
+
+The reconstruction is placed on the read side of the output FIFO, in front of the output data
+registers (``out_data_q``), so each bit of the change has one load. For each of the four
+coefficients of a beat with a nonzero magnitude, bit ``T-1`` of the magnitude is set when ``T`` is
+at least 1. The stored magnitude bits below plane ``T`` are zero, because those planes
+were never written and the bank was cleared before the block, so setting the bit is the same as
+adding ``2^(T-1)``. Zero coefficients and the sign bits pass unchanged.
+
+Size
+----
+
+The RTL change is four flops (``u_parser.truncation_q``), one gate at each of the ten decode write
+enables, one test of the written magnitude in each lane, and the half-step logic of the merger.

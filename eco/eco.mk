@@ -1,0 +1,97 @@
+# ECO REVISION
+# The truncation ECO leaves the base sources and database as they are. Its patch is applied to a
+# copy of the sources, which is synthesized and proved by the base rules run in that copy, and its
+# layout stage edits the routed base database.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PNR := $(ECO)/pnr
+ECO_PATCH := eco/truncation.patch
+ECO_MODULES := ztd_eco_write_keep ztd_eco_rebuild
+ECO_COPY := Makefile design.json rtl tb tools scripts constraints flow
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO)) THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT)
+ECO_NETLIST := $(ECO_PNR)/7_eco_logic.v
+
+.PHONY: eco-src eco-synth eco-cells eco eco-gds eco-equivalence eco-scan-test eco-reset-test eco-signoff
+
+# PATCHED SOURCES
+eco-src: $(ECO)/design.json
+
+$(STAMPS)/eco_src.hash: FORCE
+	@python3 scripts/stamp.py $@ $(ECO_PATCH) eco/design_paths.py $(sort $(shell find $(ECO_COPY) -type f))
+
+$(ECO_SRC)/design.json: $(STAMPS)/eco_src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY) $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -r - < $(ECO_PATCH)
+
+$(ECO)/design.json: $(ECO_SRC)/design.json
+	python3 eco/design_paths.py $< $@ --prefix $(ECO_SRC)
+
+# SYNTHESIS
+# The base rules run in the copy, so the ECO netlist comes from the same script and settings.
+eco-synth: $(ECO)/synth/$(TOP).v
+
+$(ECO)/synth/$(TOP).v: $(ECO_SRC)/design.json FORCE
+	$(ECO_MAKE) synth
+
+# PATCH CELLS
+# The gates that the layout stage adds are synthesized from small modules that restate the
+# patch at its insertion points. Equivalence proves the result against the patched RTL.
+$(STAMPS)/eco_cells.hash: FORCE
+	@python3 scripts/stamp.py $@ $(addprefix eco/cells/,$(addsuffix .sv,$(ECO_MODULES))) eco/patch_cells.py \
+		--text "$(call ECO_CELLS_RUN,module,netlist,source)"
+
+$(ECO)/cells/cells.tcl: $(STAMPS)/eco_cells.hash
+	rm -rf $(ECO)/cells
+	mkdir -p $(ECO)/cells
+	$(foreach module,$(ECO_MODULES),$(call ECO_CELLS_RUN,$(module),$(ECO)/cells/$(module).v,eco/cells/$(module).sv) \
+		> $(ECO)/cells/$(module).log 2>&1 || { tail -20 $(ECO)/cells/$(module).log; false; }$(newline))
+	python3 eco/patch_cells.py $(addprefix $(ECO)/cells/,$(addsuffix .v,$(ECO_MODULES))) --out $@
+
+eco-cells: $(ECO)/cells/cells.tcl
+
+# LAYOUT STAGE
+eco: $(ECO_PNR)/7_eco.odb
+eco-gds: $(ECO_PNR)/7_eco.gds
+
+# The stage times the ECO revision's constraints, which the patch gives the truncation paths.
+$(STAMPS)/7_eco.hash: FORCE $(PNR)/6_final.odb $(ECO)/cells/cells.tcl $(ECO)/synth/$(TOP).v
+	@python3 scripts/stamp.py $@ eco/7_eco.tcl $(FLOW_SHARED) tools/routed_repair.tcl tools/routed_hold.tcl \
+		$(PNR)/6_final.odb $(ECO)/cells/cells.tcl $(ECO)/synth/$(TOP).sdc
+
+$(ECO_PNR)/7_eco.odb: $(STAMPS)/7_eco.hash
+	mkdir -p $(ECO_PNR)/logs
+	FLOW_RESULTS=$(abspath $(ECO_PNR)) FLOW_SDC=$(abspath $(ECO)/synth/$(TOP).sdc) ECO_BASE=$(abspath $(PNR)/6_final.odb) \
+		ECO_CELLS=$(abspath $(ECO)/cells/cells.tcl) $(call PNR_RUN,eco/7_eco.tcl,$(ECO_PNR)/logs/7_eco.log)
+
+$(ECO_PNR)/7_eco.def: $(ECO_PNR)/7_eco.odb
+
+ECO_GDS_INPUTS = $(abspath $(ECO_PNR)/7_eco.def $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(KIT_GDS))
+
+$(ECO_PNR)/7_eco.gds: $(ECO_PNR)/7_eco.odb flow/gds_merge.py
+	@for file in $(ECO_GDS_INPUTS); do test -f $$file || { echo "GDS merge: no file $$file"; exit 1; }; done
+	klayout -zz -r flow/gds_merge.py -rd design=$(abspath $(ECO_PNR)/7_eco.def) -rd out=$@ -rd layer_map=$(KLAYOUT_MAP) \
+		-rd lefs='$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))' -rd gds='$(abspath $(KIT_GDS))' > $(ECO_PNR)/logs/gds.log 2>&1 \
+		|| { tail -20 $(ECO_PNR)/logs/gds.log; false; }
+	@! grep -m 5 "Macro not found in LEF" $(ECO_PNR)/logs/gds.log || { rm -f $@; false; }
+
+# PROOFS AND TESTS OF THE ECO LAYOUT
+# The copy's own rules prove its synthesized netlist against the patched RTL, and the ECO
+# layout's netlist against that one, register by register. Scan and reset tests run there too.
+$(ECO_NETLIST): $(ECO_PNR)/7_eco.odb
+	$(NETLIST_RUN) > $(ECO_PNR)/logs/7_eco_netlist.log 2>&1 || { tail -20 $(ECO_PNR)/logs/7_eco_netlist.log; false; }
+
+eco-equivalence: $(ECO)/synth/$(TOP).v $(ECO_NETLIST)
+	$(ECO_MAKE) equivalence NETLIST=$(abspath $(ECO_NETLIST))
+
+eco-scan-test: $(ECO_NETLIST) $(ECO_SRC)/design.json
+	$(ECO_MAKE) scan-test NETLIST=$(abspath $(ECO_NETLIST))
+
+eco-reset-test: $(ECO_NETLIST) $(ECO_SRC)/design.json
+	$(ECO_MAKE) reset-test NETLIST=$(abspath $(ECO_NETLIST))
+
+# SIGN-OFF OF THE ECO
+eco-signoff: $(ECO_PNR)/7_eco.gds $(ECO)/design.json $(ECO)/synth/$(TOP).v $(VIEWS)/done
+	$(MAKE) eco-equivalence eco-scan-test eco-reset-test
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) -D build=$(BUILD) -D views=$(VIEWS) --out $(SIGNOFF_OUT)/eco

@@ -1,0 +1,240 @@
+diff -ruN a/rtl/zerotree_decoder.sv b/rtl/zerotree_decoder.sv
+--- a/rtl/zerotree_decoder.sv
++++ b/rtl/zerotree_decoder.sv
+@@ -87,6 +87,7 @@
+   logic [2:0]       cfg_levels;
+   logic [3:0]       cfg_planes;
+   logic [LANES-1:0] cfg_enables;
++  logic [3:0]       cfg_truncation;
+ 
+   ztd_parser #(
+     .LANES (LANES)
+@@ -106,6 +107,7 @@
+     .cfg_levels      (cfg_levels),
+     .cfg_planes      (cfg_planes),
+     .cfg_enables     (cfg_enables),
++    .cfg_truncation  (cfg_truncation),
+     .irq             (irq),
+     .err_flags       (err_flags)
+   );
+@@ -166,6 +168,7 @@
+       .test_mode   (test_mode),
+       .cfg_levels  (cfg_levels),
+       .cfg_planes  (cfg_planes),
++      .cfg_truncation (cfg_truncation),
+       .disp_valid  (disp_valid[k]),
+       .disp_data   (disp_data),
+       .disp_last   (disp_last),
+@@ -191,6 +194,7 @@
+     .clk           (clk),
+     .rst_n         (rst_east_n),
+     .scan_en       (scan_en),
++    .truncation    (cfg_truncation),
+     .done_valid    (done_valid),
+     .done_tag      (done_tag),
+     .drain_issue   (drain_issue),
+diff -ruN a/rtl/ztd_lane.sv b/rtl/ztd_lane.sv
+--- a/rtl/ztd_lane.sv
++++ b/rtl/ztd_lane.sv
+@@ -8,6 +8,7 @@
+   input  logic        test_mode,
+   input  logic [2:0]  cfg_levels,
+   input  logic [3:0]  cfg_planes,
++  input  logic [3:0]  cfg_truncation,
+   input  logic        disp_valid,
+   input  logic [31:0] disp_data,
+   input  logic        disp_last,
+@@ -373,6 +374,7 @@
+     .clk         (gclk),
+     .rst_n       (rst_n),
+     .test_mode   (test_mode),
++    .truncation  (cfg_truncation),
+     .block_start (header_take),
+     .block_done  (block_done),
+     .free_bank   (free_bank),
+diff -ruN a/rtl/ztd_lane_banks.sv b/rtl/ztd_lane_banks.sv
+--- a/rtl/ztd_lane_banks.sv
++++ b/rtl/ztd_lane_banks.sv
+@@ -3,6 +3,7 @@
+   input  logic        clk,
+   input  logic        rst_n,
+   input  logic        test_mode,
++  input  logic [3:0]  truncation,
+   input  logic        block_start,
+   input  logic        block_done,
+   output logic        free_bank,
+@@ -109,6 +110,13 @@
+   logic        decode_port [2];
+   logic        drain_port  [2];
+   logic        clear_port  [2];
++  logic [14:0] dropped_bits;
++  logic        decode_keep;
++
++  // A magnitude written at plane p has its lowest one at bit p, so the write itself shows
++  // whether its plane is below the truncation field. Clearing is never stopped.
++  assign dropped_bits = ~(15'h7fff << truncation);
++  assign decode_keep = (wr_data[14:0] & dropped_bits) == 15'd0;
+ 
+   always_comb begin
+     for (int k = 0; k < 2; k++) begin
+@@ -129,7 +137,7 @@
+     end else begin
+       for (int k = 0; k < 2; k++) begin
+         p0_en_q[k] <= (decode_port[k] && wr_valid) || drain_port[k] || clear_port[k];
+-        p0_dec_we_q[k] <= decode_port[k] && wr_valid;
++        p0_dec_we_q[k] <= decode_port[k] && wr_valid && decode_keep;
+         p0_clr_we_q[k] <= clear_port[k];
+         p1_en_q[k] <= (decode_port[k] && rd_valid) || drain_port[k];
+       end
+@@ -221,6 +229,11 @@
+   assign busy = port_active || (drain_stage_q != '0);
+ 
+   // CHECKS
++  // The truncation field changes only at a configuration barrier, and its paths into the decode
++  // write enables are timed over two cycles, so no decode write may follow a change at once.
++  assert property (@(posedge clk) disable iff (!rst_n) (truncation != $past(truncation)) |-> !wr_valid)
++    else $error("decode write in the cycle after the truncation field changed");
++
+   always_ff @(posedge clk) begin
+     if (rst_n && drain_issue) begin
+       assert (state_q[drain_sel_q] == BANK_FULL) else $error("drain issued with no finished bank");
+diff -ruN a/rtl/ztd_merger.sv b/rtl/ztd_merger.sv
+--- a/rtl/ztd_merger.sv
++++ b/rtl/ztd_merger.sv
+@@ -5,6 +5,7 @@
+   input  logic                   clk,
+   input  logic                   rst_n,
+   input  logic                   scan_en,
++  input  logic [3:0]             truncation,
+ 
+   // FINISHED BLOCKS
+   input  logic [LANES-1:0]       done_valid,
+@@ -251,6 +252,7 @@
+     .clk       (clk),
+     .rst_n     (rst_n),
+     .scan_en   (scan_en),
++    .truncation (truncation),
+     .wr_valid  (chain_valid[LANES]),
+     .wr_data   ({chain_tag[LANES], chain_beat[LANES], chain_data[LANES]}),
+     .wr_last   (chain_last[LANES]),
+diff -ruN a/rtl/ztd_output_fifo.sv b/rtl/ztd_output_fifo.sv
+--- a/rtl/ztd_output_fifo.sv
++++ b/rtl/ztd_output_fifo.sv
+@@ -6,6 +6,7 @@
+   input  logic             clk,
+   input  logic             rst_n,
+   input  logic             scan_en,
++  input  logic [3:0]       truncation,
+ 
+   // WRITE SIDE, FROM THE GATHER CHAIN
+   input  logic             wr_valid,
+@@ -87,10 +88,34 @@
+     .gclk    (out_clk)
+   );
+ 
++  // RECONSTRUCTION
++  // Below the truncation plane every stored magnitude bit is zero, so setting the bit of half a
++  // step is the same as adding it.
++  logic [WIDTH-1:0] head_data;
++  logic [WIDTH-1:0] rebuilt_data;
++  logic [14:0]      half_step;
++
++  assign head_data = store_q[rd_ptr_q];
++  assign half_step = (truncation == 4'd0) ? 15'd0 : 15'd1 << (truncation - 4'd1);
++
++  always_comb begin
++    rebuilt_data = head_data;
++    for (int c = 0; c < 4; c++) begin
++      if (head_data[16 * c +: 15] != 15'd0) begin
++        rebuilt_data[16 * c +: 15] = head_data[16 * c +: 15] | half_step;
++      end
++    end
++  end
++
+   always_ff @(posedge out_clk) begin
+-    out_data_q <= store_q[rd_ptr_q];
++    out_data_q <= rebuilt_data;
+   end
+ 
++  // The truncation field changes only at a configuration barrier, and its paths into the output
++  // data registers are timed over two cycles, so no entry may be loaded in the cycle after.
++  assert property (@(posedge clk) disable iff (!rst_n) (truncation != $past(truncation)) |-> !pop)
++    else $error("output register load in the cycle after the truncation field changed");
++
+   // The credit count bounds the writes, so a full FIFO is never written.
+   assert property (@(posedge clk) disable iff (!rst_n) !(wr_valid && count_q == (PTR_BITS + 1)'(DEPTH)))
+     else $error("output FIFO overflow");
+diff -ruN a/rtl/ztd_parser.sv b/rtl/ztd_parser.sv
+--- a/rtl/ztd_parser.sv
++++ b/rtl/ztd_parser.sv
+@@ -25,6 +25,7 @@
+   output logic [2:0]       cfg_levels,
+   output logic [3:0]       cfg_planes,
+   output logic [LANES-1:0] cfg_enables,
++  output logic [3:0]       cfg_truncation,
+ 
+   // FLAGS
+   output logic             irq,
+@@ -41,6 +42,8 @@
+   import ztd_pkg::CFG_PLANES_MSB;
+   import ztd_pkg::CFG_PLANES_LSB;
+   import ztd_pkg::CFG_ENABLES_LSB;
++  import ztd_pkg::CFG_TRUNC_MSB;
++  import ztd_pkg::CFG_TRUNC_LSB;
+   import ztd_pkg::RESET_LEVELS;
+   import ztd_pkg::RESET_PLANES;
+   import ztd_pkg::FLAG_UNKNOWN;
+@@ -69,6 +72,7 @@
+   logic [2:0]       levels_q;
+   logic [3:0]       planes_q;
+   logic [LANES-1:0] enables_q;
++  logic [3:0]       truncation_q;
+   logic [3:0]       flags_q;
+   logic             scene_done_q;
+   logic             irq_q;
+@@ -187,10 +191,12 @@
+       levels_q <= RESET_LEVELS;
+       planes_q <= RESET_PLANES;
+       enables_q <= ALL_LANES;
++      truncation_q <= 4'd0;
+     end else if (apply_config) begin
+       levels_q <= new_levels;
+       planes_q <= new_planes;
+       enables_q <= new_enables;
++      truncation_q <= in_data[CFG_TRUNC_MSB:CFG_TRUNC_LSB];
+     end
+   end
+ 
+@@ -239,6 +245,7 @@
+   assign cfg_levels = levels_q;
+   assign cfg_planes = planes_q;
+   assign cfg_enables = enables_q;
++  assign cfg_truncation = truncation_q;
+   assign irq = irq_q;
+   assign err_flags = flags_q;
+ 
+diff -ruN a/constraints/zerotree_decoder.sdc b/constraints/zerotree_decoder.sdc
+--- a/constraints/zerotree_decoder.sdc
++++ b/constraints/zerotree_decoder.sdc
+@@ -127,6 +127,21 @@
+     set_multicycle_path 3 -hold -to $scan_out
+ }
+ 
++# TRUNCATION FIELD
++# The truncation register is loaded only at a configuration barrier, when the lanes, the merger
++# and its FIFO are idle, and in the cycle after it changes no lane makes a decode write and the
++# FIFO loads no output register (assertions in ztd_lane_banks and ztd_output_fifo). Its paths to
++# the bank write enables and the output data registers therefore take two periods. The scan link
++# out of the register stays at one, and shift mode has no such path.
++if {$sdc_mode ne "shift"} {
++    set truncation_regs [get_cells {u_parser.truncation_q*}]
++    set truncation_ends [get_cells {g_lane*.u_lane.u_banks.p0_dec_we_q* u_merger.u_fifo.out_data_q*}]
++    # Setup of the truncation paths at the second edge after the load.
++    set_multicycle_path 2 -setup -from $truncation_regs -to $truncation_ends
++    # Hold of the truncation paths stays at the launch edge.
++    set_multicycle_path 1 -hold -from $truncation_regs -to $truncation_ends
++}
++
+ # RESET
+ # rst_n is asynchronous and reaches only the two synchronizer flops. Its assertion is bounded
+ # within a period, and it has no hold requirement against clk.

@@ -1,0 +1,195 @@
+include = "signoff/zerotree_decoder.limits.toml"
+design = "$build/eco/design.json"
+patience = 2
+
+[vars]
+build = "build"
+views = "build/views"
+
+# The ECO revision: the patched sources and their netlist, and the layout that the ECO stage made
+# from the routed base database.
+[files]
+synth = "$build/eco/synth/zerotree_decoder.v"
+def = "$build/eco/pnr/7_eco.def"
+gds = "$build/eco/pnr/7_eco.gds"
+
+# FROZEN BASE
+# Fill cells are taken out around the patch cells and laid again, so they move. The four
+# truncation flops are new sinks of the configuration register's clock leaf.
+[frozen]
+start = "$build/pnr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["met5", "via4"]
+except = ["FILLER_*", "u_parser.truncation_q*"]
+reason = "fill cells are removed before the patch cells are legalized and laid again after routing; the truncation flops are the ECO's new registers on an existing clock leaf"
+
+# At most 300 cells of the base may move or change size.
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_moved + cells_resized"
+max = 300
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["$build/eco/src/constraints/zerotree_decoder.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["$build/eco/src/constraints/zerotree_decoder.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# MACROS
+# The layout uses run-time copies of the kit LEFs that add a gate area to every input pin.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the kit's SRAM Liberty asks 0.04 ns on address and mask pins, which no sky130hd cell meets; the constraints hold every net, these pins included, to 0.75 ns"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in mux-D scan flops after the floorplan and stitches the chains after global placement"
+
+# RTL COMPARISON
+[[retimed]]
+registers = ["g_lane*.u_lane.u_coefgen.*", "g_lane*.u_lane.u_list.*", "g_lane*.u_lane.u_decoder.*",
+             "g_lane*.u_lane.u_walker.*", "g_lane*.u_lane.u_refine.*", "g_lane*.u_lane.u_banks.*",
+             "g_lane*.u_lane.u_bitbuf.*", "g_lane*.u_lane.cand0_hot*", "g_lane*.u_lane.cand1_hot*",
+             "g_lane*.u_lane.item_ready*", "u_merger.queue_tag_q*"]
+reason = "synthesis keeps every register by name, but the reading of the RTL names some of them after the nets that they drive (item_ready, cand0_hot) and flattens the arrays of two of the five identical lanes (ctx_state[116] for ctx_state[19][2]), so their next states cannot be paired; the project proves the synthesized netlist equal to the RTL, and the routed netlist equal to the synthesized one, register by register"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode holds the internal reset released, so rst_n reaches only the synchronizer flops, whose output is bypassed"
+
+# POWER
+# Each met5 strap is fed at both ends, on the west and east edges.
+[power]
+sources.VPWR = [
+    ["met5", 1.000, 76.430],
+    ["met5", 1.000, 155.870],
+    ["met5", 1.000, 235.310],
+    ["met5", 1.000, 314.750],
+    ["met5", 1.000, 394.190],
+    ["met5", 1.000, 473.630],
+    ["met5", 1.000, 553.070],
+    ["met5", 1.000, 632.510],
+    ["met5", 1.000, 711.950],
+    ["met5", 1.000, 791.390],
+    ["met5", 1.000, 870.830],
+    ["met5", 1.000, 950.270],
+    ["met5", 1.000, 1029.710],
+    ["met5", 1.000, 1109.150],
+    ["met5", 1.000, 1188.590],
+    ["met5", 1.000, 1268.030],
+    ["met5", 1.000, 1347.470],
+    ["met5", 1.000, 1426.910],
+    ["met5", 1.000, 1506.350],
+    ["met5", 1.000, 1585.790],
+    ["met5", 1.000, 1665.230],
+    ["met5", 1.000, 1744.670],
+    ["met5", 1.000, 1824.110],
+    ["met5", 1.000, 1903.550],
+    ["met5", 1.000, 1982.990],
+    ["met5", 3074.600, 76.430],
+    ["met5", 3074.600, 155.870],
+    ["met5", 3074.600, 235.310],
+    ["met5", 3074.600, 314.750],
+    ["met5", 3074.600, 394.190],
+    ["met5", 3074.600, 473.630],
+    ["met5", 3074.600, 553.070],
+    ["met5", 3074.600, 632.510],
+    ["met5", 3074.600, 711.950],
+    ["met5", 3074.600, 791.390],
+    ["met5", 3074.600, 870.830],
+    ["met5", 3074.600, 950.270],
+    ["met5", 3074.600, 1029.710],
+    ["met5", 3074.600, 1109.150],
+    ["met5", 3074.600, 1188.590],
+    ["met5", 3074.600, 1268.030],
+    ["met5", 3074.600, 1347.470],
+    ["met5", 3074.600, 1426.910],
+    ["met5", 3074.600, 1506.350],
+    ["met5", 3074.600, 1585.790],
+    ["met5", 3074.600, 1665.230],
+    ["met5", 3074.600, 1744.670],
+    ["met5", 3074.600, 1824.110],
+    ["met5", 3074.600, 1903.550],
+    ["met5", 3074.600, 1982.990],
+]
+sources.VGND = [
+    ["met5", 1.000, 36.710],
+    ["met5", 1.000, 116.150],
+    ["met5", 1.000, 195.590],
+    ["met5", 1.000, 275.030],
+    ["met5", 1.000, 354.470],
+    ["met5", 1.000, 433.910],
+    ["met5", 1.000, 513.350],
+    ["met5", 1.000, 592.790],
+    ["met5", 1.000, 672.230],
+    ["met5", 1.000, 751.670],
+    ["met5", 1.000, 831.110],
+    ["met5", 1.000, 910.550],
+    ["met5", 1.000, 989.990],
+    ["met5", 1.000, 1069.430],
+    ["met5", 1.000, 1148.870],
+    ["met5", 1.000, 1228.310],
+    ["met5", 1.000, 1307.750],
+    ["met5", 1.000, 1387.190],
+    ["met5", 1.000, 1466.630],
+    ["met5", 1.000, 1546.070],
+    ["met5", 1.000, 1625.510],
+    ["met5", 1.000, 1704.950],
+    ["met5", 1.000, 1784.390],
+    ["met5", 1.000, 1863.830],
+    ["met5", 1.000, 1943.270],
+    ["met5", 1.000, 2022.710],
+    ["met5", 3074.600, 36.710],
+    ["met5", 3074.600, 116.150],
+    ["met5", 3074.600, 195.590],
+    ["met5", 3074.600, 275.030],
+    ["met5", 3074.600, 354.470],
+    ["met5", 3074.600, 433.910],
+    ["met5", 3074.600, 513.350],
+    ["met5", 3074.600, 592.790],
+    ["met5", 3074.600, 672.230],
+    ["met5", 3074.600, 751.670],
+    ["met5", 3074.600, 831.110],
+    ["met5", 3074.600, 910.550],
+    ["met5", 3074.600, 989.990],
+    ["met5", 3074.600, 1069.430],
+    ["met5", 3074.600, 1148.870],
+    ["met5", 3074.600, 1228.310],
+    ["met5", 3074.600, 1307.750],
+    ["met5", 3074.600, 1387.190],
+    ["met5", 3074.600, 1466.630],
+    ["met5", 3074.600, 1546.070],
+    ["met5", 3074.600, 1625.510],
+    ["met5", 3074.600, 1704.950],
+    ["met5", 3074.600, 1784.390],
+    ["met5", 3074.600, 1863.830],
+    ["met5", 3074.600, 1943.270],
+    ["met5", 3074.600, 2022.710],
+]
