@@ -19,6 +19,9 @@ EQ_REF = gatesyn ref --top $(TOP) -G LANES=$(LANES) --lib $(LIB_SLOW) $(addprefi
 EQ_RUN = cd $(EQ_DIR) && eqcheck --config $(1)
 EQ_JOB_RTL = tools/eqcheck.yaml
 EQ_JOB_LAYOUT = tools/eqcheck_layout.yaml
+# The ECO layout keeps the base's clock gates, which the ECO synthesis numbers anew, so that proof
+# takes the gates as enables rather than pairing them by name.
+EQ_JOB_ECO_LAYOUT = tools/eqcheck_eco_layout.yaml
 NETLIST_RUN = env NETLIST_ODB='$<' NETLIST_OUT='$@' NETLIST_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)' \
 	laypnr -threads $(THREADS) -no_splash -exit tools/write_netlist.tcl
 
