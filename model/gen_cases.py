@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 from ztd_model import (SIZE, config_packet, decode_block, encode_block, geometry, run_stream,
-                       scene_end_packet, segment_packet, unknown_packet)
+                       scene_end_packet, segment_packet, truncate_block, unknown_packet)
 
 SEGMENT_WORDS = 64
 WORKLOAD_LEVELS = 4
@@ -45,6 +45,16 @@ def uniform_block(rng, planes, density):
     return block
 
 
+def spread_block(rng, planes, count):
+    """Nonzero coefficients whose bit lengths are spread evenly over every plane."""
+    block = [[0] * SIZE for _ in range(SIZE)]
+    for _ in range(count):
+        bits = rng.randrange(1, planes + 1)
+        magnitude = rng.randrange(1 << (bits - 1), 1 << bits)
+        block[rng.randrange(SIZE)][rng.randrange(SIZE)] = -magnitude if rng.random() < 0.5 else magnitude
+    return block
+
+
 def single_block(r, c, value):
     block = [[0] * SIZE for _ in range(SIZE)]
     block[r][c] = value
@@ -78,6 +88,7 @@ class Case:
         self.tag_base = self.rng.randrange(1 << 16)
         self.levels = 5
         self.planes = 15
+        self.truncation = 0
         self.checks = []
 
     def next_tag(self):
@@ -86,13 +97,14 @@ class Case:
         self.tag_count += 1
         return tag
 
-    def configure(self, levels, planes, enables=None, extra_words=0):
+    def configure(self, levels, planes, enables=None, extra_words=0, truncation=0):
         if enables is None:
             enables = self.all_lanes
-        self.packets.append(config_packet(levels, planes, enables, extra_words=extra_words))
+        self.packets.append(config_packet(levels, planes, enables, truncation, extra_words))
         if 1 <= levels <= 5 and 1 <= planes <= 15 and enables & self.all_lanes:
             self.levels = levels
             self.planes = planes
+            self.truncation = truncation
 
     def segment(self, block, pad_to=None, payload=None):
         """Send a block coded with the configuration in force and check that it decodes back."""
@@ -105,7 +117,7 @@ class Case:
         tag = self.next_tag()
         self.packets.append(segment_packet(tag, payload))
         if block is not None:
-            self.checks.append((tag, block))
+            self.checks.append((tag, truncate_block(block, self.truncation)))
         return tag
 
     def raw_segment(self, payload):
@@ -303,6 +315,88 @@ def case_reset(case):
         case.segment(block)
 
 
+# TRUNCATION CASES
+
+def case_eco_field(case):
+    # The same ordinary blocks with the truncation field at 0, then at 1
+    for levels, planes, scale in ((4, 12, 512), (2, 6, 4)):
+        blocks = [wavelet_block(case.rng, levels, planes, scale, 0.35, 0.85) for _ in range(case.lanes + 1)]
+        for truncation in (0, 1):
+            case.configure(levels, planes, truncation=truncation)
+            for block in blocks:
+                case.segment(block)
+
+
+def case_eco_sweep(case):
+    # The first blocks go without a configuration, so they rely on reset to clear the field
+    for truncation in range(16):
+        levels = 1 + truncation % 5
+        if truncation:
+            case.configure(levels, 15, truncation=truncation)
+        for _ in range(2):
+            case.segment(spread_block(case.rng, 15, 40))
+    case.configure(3, 15)
+    case.segment(spread_block(case.rng, 15, 40))
+
+
+def case_eco_config(case):
+    def blocks(count=case.lanes + 1):
+        for _ in range(count):
+            case.segment(wavelet_block(case.rng, case.levels, case.planes, 1 << (case.planes - 3), 0.35, 0.85))
+
+    case.configure(3, 8, truncation=2)
+    blocks()
+
+    # Rejected configurations keep the truncation in force
+    case.configure(0, 8, truncation=0)
+    blocks(2)
+    case.configure(5, 10, truncation=10)
+    blocks()
+    case.configure(2, 6, truncation=15)
+    blocks()
+    case.configure(4, 9)
+    blocks()
+    case.configure(4, 9, enables=0, truncation=7)
+    blocks(2)
+
+    # An accepted two-word configuration sets the field as well
+    case.configure(3, 5, extra_words=1, truncation=9)
+    blocks(2)
+    case.configure(1, 4, truncation=3)
+    blocks()
+    case.packet(scene_end_packet())
+    case.configure(4, 12, truncation=5)
+    blocks()
+
+
+def case_eco_clear(case):
+    # One lane at a time, and a configuration before every segment, so that each segment waits
+    # until the block before it has left. The lane then decodes it into its other bank while the
+    # bank just drained clears for 512 cycles, and the decode starts within about 150 cycles of
+    # the clear. A block at T = 0 or 2 fills its bank with large magnitudes. The block behind it
+    # has T of P, 15 or P - 1, so its writes are dropped from its first or second plane on, for
+    # several thousand cycles and over most of the clear. The next block decodes into the bank that
+    # was cleared, and the sparse blocks at the end leave most coefficients at 0, so magnitudes
+    # left by a stopped clear would show.
+    dense = (4, 10, 1 << 7, 0.4, 0.3)
+    sparse = (4, 10, 4, 0.5, 0.9)
+    order = ((0, dense), (10, dense), (0, dense), (15, dense), (2, dense), (9, dense),
+             (0, sparse), (0, sparse))
+    for lane in (0, case.lanes - 1):
+        for truncation, shape in order if lane == 0 else order[:2] + order[-2:]:
+            case.configure(4, 10, enables=1 << lane, truncation=truncation)
+            case.segment(wavelet_block(case.rng, *shape))
+
+
+def case_eco_deep(case):
+    # A few coefficients in each block, so that their sets split down through every level
+    for levels in (5, 4, 5, 3, 5):
+        for truncation in (0, 8):
+            case.configure(levels, 15, truncation=truncation)
+            for _ in range(case.lanes):
+                case.segment(spread_block(case.rng, 15, case.rng.randrange(1, 12)))
+
+
 CASES = {
     "workload": case_workload,
     "small": case_small,
@@ -316,6 +410,11 @@ CASES = {
     "short_payload": case_short_payload,
     "long_payload": case_long_payload,
     "reset": case_reset,
+    "eco_field": case_eco_field,
+    "eco_sweep": case_eco_sweep,
+    "eco_config": case_eco_config,
+    "eco_clear": case_eco_clear,
+    "eco_deep": case_eco_deep,
 }
 
 

@@ -246,3 +246,110 @@ def test_stream_uses_configuration_in_force():
 def test_empty_segment_decodes_from_zeros():
     result = model.run_stream([model.segment_packet(7, [])], 5)
     assert all(tdata == 0 for _, tdata, _ in result.blocks[0][1])
+
+
+# TRUNCATION
+
+def coded_block(rng, levels, planes):
+    block = random_block(rng, planes, rng.choice((0.05, 0.3, 0.9)))
+    return block, model.encode_block(block, levels, planes)
+
+
+def test_truncation_zero_is_base():
+    rng = random.Random(21)
+    for levels, planes in ((1, 3), (3, 8), (5, 15)):
+        _, payload = coded_block(rng, levels, planes)
+        base, base_stats = model.decode_block(payload, levels, planes)
+        same, same_stats = model.decode_block(payload, levels, planes, truncation=0)
+        assert same == base
+        assert same_stats == base_stats
+    # Corrupt payloads too, since T = 0 must not change any decode
+    for _ in range(5):
+        payload = [rng.getrandbits(32) for _ in range(rng.randrange(1, 60))]
+        assert model.decode_block(payload, 4, 12, truncation=0) == model.decode_block(payload, 4, 12)
+
+
+def test_truncation_one_drops_plane_zero():
+    values = {1: 0, -1: 0, 2: 3, -2: -3, 3: 3, 6: 7, -7: -7, 0x7FFE: 0x7FFF, -0x4000: -0x4001}
+    for value, sent in values.items():
+        block = single_block(0, 0, value)
+        payload = model.encode_block(block, 5, 15)
+        decoded, _ = model.decode_block(payload, 5, 15, truncation=1)
+        assert decoded[0][0] == sent
+        assert model.truncate_coefficient(value, 1) == sent
+        assert all(v == 0 for r, row in enumerate(decoded) for c, v in enumerate(row) if (r, c) != (0, 0))
+
+
+def test_truncation_of_every_plane_gives_zeros():
+    rng = random.Random(22)
+    for levels, planes in ((2, 1), (4, 6), (5, 15)):
+        block, payload = coded_block(rng, levels, planes)
+        assert any(v for row in block for v in row)
+        for truncation in range(planes, 16):
+            decoded, _ = model.decode_block(payload, levels, planes, truncation=truncation)
+            assert all(v == 0 for row in decoded for v in row)
+            beats = model.block_beats(1, decoded)
+            assert all(tdata == 0 for _, tdata, _ in beats)
+
+
+def test_truncation_formula_on_random_blocks():
+    """Dropping the bank writes of the low planes is truncating the full decode plus half a step."""
+    rng = random.Random(23)
+    for _ in range(40):
+        levels = rng.randrange(1, 6)
+        planes = rng.randrange(1, 16)
+        truncation = rng.randrange(0, 16)
+        if rng.random() < 0.5:
+            block = sparse_block(rng, planes)
+        else:
+            block = random_block(rng, planes, rng.choice((0.05, 0.3, 0.9)))
+        payload = model.encode_block(block, levels, planes)
+        full, full_stats = model.decode_block(payload, levels, planes)
+        cut, cut_stats = model.decode_block(payload, levels, planes, truncation=truncation)
+        assert full == block
+        assert cut == model.truncate_block(full, truncation)
+        assert cut_stats["decisions"] == full_stats["decisions"]
+        for value, sent in zip((v for row in full for v in row), (v for row in cut for v in row)):
+            if truncation and sent:
+                step = 1 << truncation
+                assert abs(sent) % step == step >> 1
+                assert (sent < 0) == (value < 0)
+                assert abs(value) - abs(sent) in range(-(step >> 1), step >> 1)
+
+    # Payloads that no encoder wrote
+    for _ in range(10):
+        levels = rng.randrange(1, 6)
+        truncation = rng.randrange(1, 16)
+        payload = [rng.getrandbits(32) for _ in range(rng.randrange(0, 80))]
+        full, _ = model.decode_block(payload, levels, 15)
+        cut, _ = model.decode_block(payload, levels, 15, truncation=truncation)
+        assert cut == model.truncate_block(full, truncation)
+
+
+def test_truncation_field_follows_accepted_configuration():
+    block = single_block(0, 0, 0x1234)
+    payload = model.encode_block(block, 5, 15)
+
+    def stream(*configs):
+        packets = []
+        for tag, config in enumerate(configs):
+            packets.append(config)
+            packets.append(model.segment_packet(tag, payload))
+        result = model.run_stream(packets, 5)
+        return [model.coefficient_value(beats[0][1] & 0xFFFF) for _, beats in result.blocks], result
+
+    values, result = stream(model.config_packet(5, 15, 31, truncation=4),
+                            model.config_packet(0, 15, 31, truncation=9),
+                            model.config_packet(5, 15, 0, truncation=0),
+                            model.config_packet(5, 15, 31, truncation=15),
+                            model.config_packet(5, 15, 31, truncation=8, extra_words=1),
+                            model.config_packet(5, 15, 31))
+    assert values == [0x1238, 0x1238, 0x1238, 0, 0x1280, 0x1234]
+    assert result.status_word() == 0x00
+    assert model.config_packet(1, 1, 1, truncation=15)[0] & 0xF000 == 0xF000
+
+
+def test_truncation_resets_to_zero():
+    payload = model.encode_block(single_block(0, 0, -0x155), 5, 15)
+    result = model.run_stream([model.segment_packet(3, payload)], 5)
+    assert model.coefficient_word(-0x155) == result.blocks[0][1][0][1] & 0xFFFF

@@ -238,10 +238,12 @@ class BlockStats:
         return result
 
 
-def code_block(coder, levels, planes, truth_mag, truth_sign, trace=False):
+def code_block(coder, levels, planes, truth_mag, truth_sign, trace=False, truncation=0):
     """Walk one block in coding order, taking every bin from coder.code(ctx, truth)."""
     if not 1 <= planes <= 15:
         raise ValueError(f"planes {planes} out of range")
+    if not 0 <= truncation <= 15:
+        raise ValueError(f"truncation {truncation} out of range")
     geo = geometry(levels)
     level = geo.level
     children = geo.children
@@ -262,6 +264,18 @@ def code_block(coder, levels, planes, truth_mag, truth_sign, trace=False):
     mag = [0] * (SIZE * SIZE)
     sign = [0] * (SIZE * SIZE)
     split = [False] * NODES
+
+    # Bank contents. A write whose magnitude has a one below the truncation plane is dropped, as
+    # at the bank's decode write enable, while the walk goes on with the decoded values.
+    bank_mag = [0] * (SIZE * SIZE)
+    bank_sign = [0] * (SIZE * SIZE)
+    dropped_bits = (1 << truncation) - 1
+
+    def write(x):
+        if mag[x] & dropped_bits == 0:
+            bank_mag[x] = mag[x]
+            bank_sign[x] = sign[x]
+
     stats = BlockStats()
     if trace:
         stats.trace = []
@@ -288,6 +302,7 @@ def code_block(coder, levels, planes, truth_mag, truth_sign, trace=False):
             if decide(CTX_CHILD + level[x], (truth_mag[x] >> b) & 1):
                 mag[x] = 1 << b
                 sign[x] = decide(CTX_SIGN, truth_sign[x])
+                write(x)
         mask = child_mask[node]
         if mask:
             stats.max_stack = max(stats.max_stack, depth + 1)
@@ -314,9 +329,11 @@ def code_block(coder, levels, planes, truth_mag, truth_sign, trace=False):
                 if decide(CTX_SIG + level[x], (truth_mag[x] >> b) & 1):
                     mag[x] = 1 << b
                     sign[x] = decide(CTX_SIGN, truth_sign[x])
+                    write(x)
             else:
                 ctx = CTX_REFINE_FIRST if mag[x] < (1 << (b + 2)) else CTX_REFINE_LATER
                 mag[x] |= decide(ctx, (truth_mag[x] >> b) & 1) << b
+                write(x)
 
         # List pass
         for _ in range(len(entries)):
@@ -331,11 +348,30 @@ def code_block(coder, levels, planes, truth_mag, truth_sign, trace=False):
             else:
                 process_group(node, mask, b, 0)
 
+    # Half step of the output merger
+    half_step = (1 << truncation) >> 1
     coeffs = [[0] * SIZE for _ in range(SIZE)]
     for pos in range(SIZE * SIZE):
-        value = mag[pos]
-        coeffs[pos >> 5][pos & 31] = -value if sign[pos] and value else value
+        value = bank_mag[pos]
+        if value:
+            value |= half_step
+        coeffs[pos >> 5][pos & 31] = -value if bank_sign[pos] and value else value
     return coeffs, stats
+
+
+def truncate_coefficient(value, truncation):
+    """Coefficient sent for a fully decoded value at a truncation of that many planes."""
+    if truncation == 0:
+        return value
+    magnitude = abs(value) >> truncation
+    if magnitude == 0:
+        return 0
+    magnitude = (magnitude << truncation) + (1 << (truncation - 1))
+    return -magnitude if value < 0 else magnitude
+
+
+def truncate_block(coeffs, truncation):
+    return [[truncate_coefficient(value, truncation) for value in row] for row in coeffs]
 
 
 def check_block(coeffs, planes):
@@ -361,11 +397,11 @@ def encode_block(coeffs, levels, planes, with_stats=False):
     return words
 
 
-def decode_block(payload_words, levels, planes, trace=False):
+def decode_block(payload_words, levels, planes, trace=False, truncation=0):
     """Decode one block. Returns the signed coefficients and the statistics dictionary."""
     zeros = [0] * (SIZE * SIZE)
     decoder = ArithmeticDecoder(payload_words)
-    coeffs, stats = code_block(decoder, levels, planes, zeros, zeros, trace)
+    coeffs, stats = code_block(decoder, levels, planes, zeros, zeros, trace, truncation)
     result = stats.as_dict()
     result["bits_read"] = decoder.position
     return coeffs, result
@@ -436,6 +472,7 @@ def run_stream(packets, lanes=5):
         raise ValueError(f"lanes {lanes} out of range")
     levels = RESET_LEVELS
     planes = RESET_PLANES
+    truncation = 0
     enables = (1 << lanes) - 1
     flags = 0
     scene_done = False
@@ -456,7 +493,7 @@ def run_stream(packets, lanes=5):
             payload = packet[1:]
             if not payload:
                 flags |= 1 << FLAG_EMPTY_SEGMENT
-            coeffs, stats = decode_block(payload, levels, planes)
+            coeffs, stats = decode_block(payload, levels, planes, truncation=truncation)
             result.blocks.append((tag, block_beats(tag, coeffs)))
             result.decisions += stats["decisions"]
 
@@ -464,8 +501,10 @@ def run_stream(packets, lanes=5):
             new_levels = (head >> 25) & 7
             new_planes = (head >> 21) & 15
             new_enables = (head >> 16) & 31 & ((1 << lanes) - 1)
+            new_truncation = (head >> 12) & 15
             if 1 <= new_levels <= 5 and 1 <= new_planes <= 15 and new_enables:
                 levels, planes, enables = new_levels, new_planes, new_enables
+                truncation = new_truncation
                 flags = 0
                 scene_done = False
             else:
