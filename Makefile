@@ -185,12 +185,13 @@ early: $(PNR)/3_place.def $(VIEWS)/done
 	$(SIGNOFF_RUN) --early $(PNR)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # The whole run from a clean checkout: every stage to GDS, the sign-off command, then the
-# project's own checks.
+# project's own checks, for the base revision and then for the ECO revision.
 # The project's own scripts run first, since a failing sign-off run ends the recipe.
 signoff: $(PNR)/6_final.gds $(VIEWS)/done
 	$(MAKE) test scan-test reset-test route-check equivalence layout-reports pictures
 	$(MAKE) ci-floorplan-check ci-check-faults ci-power-sources
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/full
+	$(MAKE) eco-signoff
 
 # SCAN AND RESET
 # Shift through every chain of the last stage netlist, and a four-state reset check of the RTL and

@@ -63,3 +63,51 @@ Size
 
 The RTL change is four flops (``u_parser.truncation_q``), one gate at each of the ten decode write
 enables, one test of the written magnitude in each lane, and the half-step logic of the merger.
+
+Timing of the truncation paths
+------------------------------
+
+The truncation register sits beside the configuration register at the west end of the band,
+and its bits reach every lane and the merger at the east edge, up to 2.9 mm away. The register
+is loaded only at a configuration barrier, when the lanes, the merger and its FIFO are idle. A
+decode write needs the next segment's header to pass the parser, the dispatcher and the lane
+FIFO first, and an output register load needs a finished block, so neither can come in the cycle
+after the register changes. The ECO constraints therefore give the paths from
+``u_parser.truncation_q`` to the decode write enables (``p0_dec_we_q``) and the output data
+registers (``out_data_q``) two periods for setup, with hold at the launch edge. Two assertions
+of the patched RTL check the premise in every bench run: no lane has a decode write
+(``wr_valid``) and the FIFO loads no output register (``pop``) in the cycle after the field
+changes. The scan link out of the register keeps one period, and shift mode has no such path.
+
+Layout change
+-------------
+
+The stage ``eco/7_eco.tcl`` reads the routed base database and makes these edits, all found by
+register name:
+
+* Four scan flops ``u_parser.truncation_q[3:0]`` are created beside the configuration register,
+  two on each leaf of its gated clock, on its reset and its scan enable, with their data from
+  ``u_input_skid.main_data_q[15:12]``. They join the scan chain in front of ``planes_q[0]``.
+* Each lane gets one copy of the synthesized module ``eco/cells/ztd_eco_write_keep.sv`` (27
+  cells), between the refinement unit's write register and the D pins of its two
+  ``p0_dec_we_q``.
+* The merger gets the synthesized module ``eco/cells/ztd_eco_rebuild.sv`` (105 cells) between
+  the FIFO read mux and the 60 magnitude bits of ``out_data_q``.
+* Each patch takes the truncation bits through four buffers of its own.
+
+The patch modules restate the patched RTL at the insertion points, and the proofs of the layout
+netlist against the patched RTL's synthesis cover them. New cells start at their patch's anchor
+(the lane's write register, the output registers), or at the register that they feed, and
+legalizing moves only them, with every base cell held. The changed nets are routed again, and
+the limits, timing, antennas and hold are repaired as in the final stage of the base. No base
+cell is removed, and fill cells are taken out and laid again.
+
+Sign-off configuration
+----------------------
+
+``signoff/zerotree_decoder_eco.toml`` includes the same locked limits as the base. Its design
+file, netlist and layout are the ECO revision's (``build/eco/``), and its ``[frozen]`` table
+compares the layout with the routed base DEF: ports, pins and their order, the outline, the clock
+tree and the placement must be unchanged, and so must the met5 straps and their vias. The
+truncation flops (new clock sinks) and the fill cells are the listed exceptions. A goal holds the
+base cells moved or resized to at most 300.

@@ -136,7 +136,7 @@ proc add_patch {module tag inputs outputs anchor output_places} {
   set wires [dict create]
   for {set bit 0} {$bit < 4} {incr bit} {
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::truncation_buffer] eco_${tag}truncation$bit]
-    set local [new_net eco_${tag}truncation$bit]
+    set local [new_net eco_${tag}truncation_net$bit]
     [$buffer findITerm A] connect [lindex $::truncation $bit]
     [$buffer findITerm X] connect $local
     lappend ::touched [lindex $::truncation $bit] $local
@@ -238,6 +238,11 @@ foreach {flop net} $rebuilt {
 add_patch ztd_eco_rebuild rebuild_ $inputs $outputs [centre $data_flops] $output_places
 
 puts "eco: [llength $added] cells added to $base_count"
+
+# The constraints are read again now that the truncation register exists, so that its paths take
+# their two periods.
+read_constraints
+set_propagated_clock [all_clocks]
 set is_added [dict create]
 foreach inst $added {
   dict set is_added $inst 1

@@ -26,7 +26,7 @@ $(ECO_SRC)/design.json: $(STAMPS)/eco_src.hash
 	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -r - < $(ECO_PATCH)
 
 $(ECO)/design.json: $(ECO_SRC)/design.json
-	python3 eco/design_paths.py $< $@ --prefix $(ECO_SRC)
+	python3 eco/design_paths.py $< $@ --prefix $(abspath $(ECO_SRC))
 
 # SYNTHESIS
 # The base rules run in the copy, so the ECO netlist comes from the same script and settings.
@@ -83,7 +83,7 @@ $(ECO_NETLIST): $(ECO_PNR)/7_eco.odb
 	$(NETLIST_RUN) > $(ECO_PNR)/logs/7_eco_netlist.log 2>&1 || { tail -20 $(ECO_PNR)/logs/7_eco_netlist.log; false; }
 
 eco-equivalence: $(ECO)/synth/$(TOP).v $(ECO_NETLIST)
-	$(ECO_MAKE) equivalence NETLIST=$(abspath $(ECO_NETLIST))
+	$(ECO_MAKE) equivalence NETLIST=$(abspath $(ECO_NETLIST)) EQ_JOB_LAYOUT=$(EQ_JOB_ECO_LAYOUT)
 
 eco-scan-test: $(ECO_NETLIST) $(ECO_SRC)/design.json
 	$(ECO_MAKE) scan-test NETLIST=$(abspath $(ECO_NETLIST))

@@ -238,3 +238,164 @@ diff -ruN a/constraints/zerotree_decoder.sdc b/constraints/zerotree_decoder.sdc
  # RESET
  # rst_n is asynchronous and reaches only the two synchronizer flops. Its assertion is bounded
  # within a period, and it has no hold requirement against clk.
+diff -ruN a/tb/zerotree_decoder_tb.sv b/tb/zerotree_decoder_tb.sv
+--- a/tb/zerotree_decoder_tb.sv
++++ b/tb/zerotree_decoder_tb.sv
+@@ -76,6 +76,7 @@
+   int          segment_last [MAX_SEGMENTS];
+   int          segment_levels [MAX_SEGMENTS];
+   int          segment_planes [MAX_SEGMENTS];
++  int          segment_truncation [MAX_SEGMENTS];
+ 
+   // STREAM TO SEND
+   logic [32:0] send_word [MAX_WORDS];         // {tlast, tdata}
+@@ -174,7 +175,7 @@
+         fail($sformatf("in reset: s_axis_tready %b m_axis_tvalid %b irq %b err_flags %b",
+                        s_axis_tready, m_axis_tvalid, irq, err_flags));
+       end
+-      if (rst_n && edges_since_release < 2 && s_axis_tready) begin
++      if (rst_n && edges_since_release < 4 && s_axis_tready) begin
+         fail($sformatf("s_axis_tready high %0d rising edges after the release of rst_n", edges_since_release));
+       end
+     end
+@@ -349,6 +350,7 @@
+   task automatic load_case(string name);
+     int levels;
+     int planes;
++    int truncation;
+     int open_segment;
+     bit packet_start;
+     logic [31:0] word;
+@@ -391,6 +393,7 @@
+     // segments and the configuration in force for each
+     levels = 5;
+     planes = 15;
++    truncation = 0;
+     segment_count = 0;
+     open_segment = -1;
+     packet_start = 1'b1;
+@@ -401,6 +404,7 @@
+         segment_first[segment_count] = i;
+         segment_levels[segment_count] = levels;
+         segment_planes[segment_count] = planes;
++        segment_truncation[segment_count] = truncation;
+         open_segment = segment_count;
+         segment_count = segment_count + 1;
+       end
+@@ -408,6 +412,7 @@
+         if (word[27:25] >= 1 && word[27:25] <= 5 && word[24:21] >= 1 && (word[20:16] & LANE_MASK) != 0) begin
+           levels = int'(word[27:25]);
+           planes = int'(word[24:21]);
++          truncation = int'(word[15:12]);
+         end
+       end
+       if (case_in[i][32] && open_segment >= 0) begin
+@@ -478,8 +483,8 @@
+     expect_block_as(tag, segment);
+   endtask
+ 
+-  function automatic logic [31:0] config_word(int levels, int planes, logic [4:0] enables);
+-    return {4'd2, 3'(levels), 4'(planes), enables, 4'd0, 12'd0};
++  function automatic logic [31:0] config_word(int levels, int planes, logic [4:0] enables, int truncation);
++    return {4'd2, 3'(levels), 4'(planes), enables, 4'(truncation), 12'd0};
+   endfunction
+ 
+   // WAITING
+@@ -589,6 +594,7 @@
+     int     copy;
+     int     levels;
+     int     planes;
++    int     truncation;
+     int     tag;
+     int     index;
+     longint block_cycles;
+@@ -597,13 +603,14 @@
+     source = 0;
+     levels = segment_levels[source];
+     planes = segment_planes[source];
++    truncation = segment_truncation[source];
+     new_stream();
+     in_order = 1'b1;
+     tag = 1;
+     copy = 0;
+ 
+     // time of one block from its first word to its last beat
+-    append_word(1'b1, config_word(levels, planes, LANE_MASK));
++    append_word(1'b1, config_word(levels, planes, LANE_MASK, truncation));
+     index = send_count;
+     append_segment(source, spread_tag(tag));
+     tag = tag + 1;
+@@ -621,7 +628,7 @@
+         wait_received();
+         wait_cycles(CLEAR_CYCLES);
+         ready_mode = 0;
+-        append_word(1'b1, config_word(levels, planes, 5'((1 << a) | (1 << b))));
++        append_word(1'b1, config_word(levels, planes, 5'((1 << a) | (1 << b)), truncation));
+         first_block = send_count;
+         append_segment(pair_source(copy), spread_tag(tag));
+         append_segment(pair_source(copy + 1), spread_tag(tag + 1));
+@@ -648,7 +655,7 @@
+       wait_received();
+       wait_cycles(CLEAR_CYCLES);
+       ready_mode = 0;
+-      append_word(1'b1, config_word(levels, planes, LANE_MASK));
++      append_word(1'b1, config_word(levels, planes, LANE_MASK, truncation));
+       for (int i = 0; i < 2 * LANES; i++) begin
+         append_segment(pair_source(copy), round == 0 ? spread_tag(tag + i) : ~spread_tag(tag + i));
+         copy = copy + 1;
+@@ -673,7 +680,8 @@
+   function automatic int pair_source(int copy);
+     int segment;
+     segment = copy % segment_count;
+-    if (segment_levels[segment] != segment_levels[0] || segment_planes[segment] != segment_planes[0]) segment = 0;
++    if (segment_levels[segment] != segment_levels[0] || segment_planes[segment] != segment_planes[0]
++        || segment_truncation[segment] != segment_truncation[0]) segment = 0;
+     return segment;
+   endfunction
+ 
+@@ -690,7 +698,7 @@
+     wait_cycles(CLEAR_CYCLES);
+     new_stream();
+     in_order = 1'b1;
+-    append_word(1'b1, config_word(segment_levels[shortest], segment_planes[shortest], LANE_MASK));
++    append_word(1'b1, config_word(segment_levels[shortest], segment_planes[shortest], LANE_MASK, segment_truncation[shortest]));
+     for (int i = 0; i <= LANES; i++) append_segment(shortest, spread_tag(i + 1));
+     $display("%0d copies of segment %0d (%0d words) back to back", LANES + 1, shortest,
+              segment_last[shortest] - segment_first[shortest] + 1);
+@@ -703,7 +711,7 @@
+     wait_cycles(CLEAR_CYCLES);
+     new_stream();
+     in_order = 1'b1;
+-    append_word(1'b1, config_word(segment_levels[shortest], segment_planes[shortest], LANE_MASK));
++    append_word(1'b1, config_word(segment_levels[shortest], segment_planes[shortest], LANE_MASK, segment_truncation[shortest]));
+     for (int i = 0; i <= LANES; i++) begin
+       append_word(1'b1, {4'd1, spread_tag(LANES + i + 2), 12'd0});
+       expect_block_as(spread_tag(LANES + i + 2), ZERO_BLOCK);
+@@ -800,7 +808,7 @@
+ 
+     if (test_name == "workload") case_list = "workload";
+     else if (test_name == "stalls") case_list = "small";
+-    else if (test_name == "config") case_list = "config_change";
++    else if (test_name == "config") case_list = "config_change,eco_config";
+     else if (test_name == "errors") case_list = "errors";
+     else if (test_name == "long") case_list = "long";
+     else if (test_name == "single_root") case_list = "single_root";
+@@ -809,6 +817,7 @@
+     else if (test_name == "reset") case_list = "reset";
+     else if (test_name == "short_payload") case_list = "short_payload";
+     else if (test_name == "long_payload") case_list = "long_payload";
++    else if (test_name == "truncation") case_list = "eco_field,eco_sweep,eco_clear,eco_deep,workload";
+     else case_list = "";
+     void'($value$plusargs("case=%s", case_list));
+     if (case_list == "") fail($sformatf("unknown test %s", test_name));
+--- a/design.json
++++ b/design.json
+@@ -63,7 +63,7 @@
+       "+test=reset +seed=4",
+       "+test=short_payload",
+       "+test=long_payload +seed=5",
+-      "+test=stalls +seed=6 +case=workload"
++      "+test=truncation +seed=6"
+     ]
+   },
+   "spec": "doc/plan.rst",
