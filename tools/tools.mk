@@ -39,7 +39,11 @@ VIEWS_RUN = env VIEWS_OUT='$(HANDOFF)' VIEWS_TOP='$(TOP)' VIEWS_CORNER='$(1)' VI
 # The check times the func mode, as sign-off does, with scan_en and test_mode held by the
 # constraints. Left free, scan_en's buffer tree into every clock gate's test enable reads as a
 # setup path of 14 ns that no mode has.
-ROUTE_CHECK_RUN = env SDC_MODE=func CHECK_OUT='$(PNR)/route_check' CHECK_ODB='$(PNR)/6_final.odb' CHECK_SDC='$(SYNTH)/$(TOP).sdc' \
+# The ECO stage's check names its own database, constraints and folder.
+ROUTE_CHECK_ODB = $(PNR)/6_final.odb
+ROUTE_CHECK_SDC = $(SYNTH)/$(TOP).sdc
+ROUTE_CHECK_OUT = $(PNR)/route_check
+ROUTE_CHECK_RUN = env SDC_MODE=func CHECK_OUT='$(ROUTE_CHECK_OUT)' CHECK_ODB='$(ROUTE_CHECK_ODB)' CHECK_SDC='$(ROUTE_CHECK_SDC)' \
 	CHECK_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)' \
 	CHECK_SLOW_LIBS='$(LIB_SLOW) $(MACRO_LIBS)' CHECK_FAST_LIBS='$(LIB_FAST) $(MACRO_LIBS)' \
 	CHECK_RC_MAX='$(RC_RULES)/rules.openrcx.sky130A.max.calibre' CHECK_RC_MIN='$(RC_RULES)/rules.openrcx.sky130A.min.calibre' \
@@ -57,7 +61,7 @@ SIGNOFF_RUN = signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) -D
 SIGNOFF_VALIDATE = signoff validate
 
 # ECO PATCH CELLS
-# Each patch module of the ECO is synthesized on its own, for area, from the cells that the
+# Each patch module of the ECO is synthesized on its own, for delay, from the cells that the
 # design may use: $(1) module, $(2) netlist, $(3) source.
 ECO_CELLS_RUN = gatesyn --top $(1) --lib $(LIB_SLOW) --lef $(TECH_LEF) --threads $(THREADS) \
-	$(addprefix --dont-use ,$(DONT_USE)) --same-polarity -o $(2) $(3)
+	$(addprefix --dont-use ,$(DONT_USE)) --same-polarity --sdc eco/cells/patch.sdc -o $(2) $(3)
