@@ -180,6 +180,7 @@ endef
 # SIGN-OFF
 validate:
 	$(SIGNOFF_VALIDATE) signoff/$(TOP).toml
+	$(SIGNOFF_VALIDATE) signoff/$(TOP)_eco.toml
 
 early: $(PNR)/3_place.def $(VIEWS)/done
 	$(SIGNOFF_RUN) --early $(PNR)/3_place.def --out $(SIGNOFF_OUT)/early
@@ -221,7 +222,7 @@ test: bench
 # CI
 # Each step runs even when an earlier one failed, so the summary shows every result.
 CI_STEPS := validate model checks signoff-function flow equivalence early floorplan-check check-faults \
-	power-sources
+	power-sources eco-function
 
 ci:
 	@rm -f $(BUILD)/ci_summary.txt; passed=0; failed=0; \

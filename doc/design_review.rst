@@ -70,7 +70,9 @@ Findings
      - Truncation that gates the shared port-0 write enable also stops the clear of the other bank.
      - medium
      - Separate registered decode and clear write enables beside each macro.
-     - not built yet: the ECO test that truncates while the other bank clears
+     - ECO bench case ``eco_clear`` in run ``test=truncation``: one lane at a time, so each
+       truncated decode starts while the other bank clears; a planted fault that drops clear
+       writes under truncation fails it (``doc/eco.rst``)
    * - DR-9
      - Rotated banks have their met4 ring strips parallel to the met5 straps, so most would keep an
        unconnected vccd1.
@@ -126,4 +128,5 @@ Findings
      - medium
      - The field counts the low planes dropped, 0 means none, and senders write 0 in the base
        revision.
-     - interface document; not built yet: the ECO test with the field at 0 and at 1
+     - interface document; ECO bench case ``eco_field`` (the field at 0 and at 1) in run
+       ``test=truncation``, and the model's tests of T = 0 and T = 1

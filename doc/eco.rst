@@ -54,9 +54,9 @@ Output merger
 The reconstruction is placed on the read side of the output FIFO, in front of the output data
 registers (``out_data_q``), so each bit of the change has one load. For each of the four
 coefficients of a beat with a nonzero magnitude, bit ``T-1`` of the magnitude is set when ``T`` is
-at least 1. The stored magnitude bits below plane ``T`` are zero, because those planes
-were never written and the bank was cleared before the block, so setting the bit is the same as
-adding ``2^(T-1)``. Zero coefficients and the sign bits pass unchanged.
+at least 1. The stored magnitude bits below plane ``T`` are zero, because those planes were never
+written and the bank was cleared before the block, so setting the bit is the same as adding
+``2^(T-1)``. Zero coefficients and the sign bits pass unchanged.
 
 Size
 ----
@@ -88,17 +88,20 @@ register name:
 * Four scan flops ``u_parser.truncation_q[3:0]`` are created beside the configuration register,
   two on each leaf of its gated clock, on its reset and its scan enable, with their data from
   ``u_input_skid.main_data_q[15:12]``. They join the scan chain in front of ``planes_q[0]``.
-* Each lane gets one copy of the synthesized module ``eco/cells/ztd_eco_write_keep.sv`` (27
+* Each lane gets one copy of the synthesized module ``eco/cells/ztd_eco_write_keep.sv`` (41
   cells), between the refinement unit's write register and the D pins of its two
   ``p0_dec_we_q``.
-* The merger gets the synthesized module ``eco/cells/ztd_eco_rebuild.sv`` (105 cells) between
+* The merger gets the synthesized module ``eco/cells/ztd_eco_rebuild.sv`` (163 cells) between
   the FIFO read mux and the 60 magnitude bits of ``out_data_q``.
 * Each patch takes the truncation bits through four buffers of its own.
 
 The patch modules restate the patched RTL at the insertion points, and the proofs of the layout
-netlist against the patched RTL's synthesis cover them. New cells start at their patch's anchor
+netlist against the patched RTL's synthesis cover them. They are synthesized for delay
+(``eco/cells/patch.sdc``). Behind the FIFO read mux the half-step logic took 3.9 ns at ss sized
+for area and 3.0 ns sized for delay, and the output registers still miss (R13). New cells start at their patch's anchor
 (the lane's write register, the output registers), or at the register that they feed, and
-legalizing moves only them, with every base cell held. The changed nets are routed again, and
+legalizing moves only them. Every base cell is held from then to the end of the stage, so the
+repairs size base cells in place and move only new ones. The changed nets are routed again, and
 the limits, timing, antennas and hold are repaired as in the final stage of the base. No base
 cell is removed, and fill cells are taken out and laid again.
 

@@ -249,6 +249,8 @@ foreach inst $added {
 }
 
 # PLACEMENT
+# Every base cell is held from here to the end of the stage, so that the legalizing steps of the
+# repairs move only new cells, and the clock tree and the base placement stay as they are.
 remove_fillers
 global_connect
 set held {}
@@ -259,9 +261,6 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
 set moved 0
 foreach inst $added {
   lassign [dict get $places $inst] x y
@@ -301,6 +300,9 @@ source [file join $flow_dir antenna_diodes.tcl]
 # FILL
 filler_placement [concat $decap_masters $fill_masters]
 global_connect
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 report_design_area
 

@@ -7,11 +7,12 @@ ECO_SRC := $(ECO)/src
 ECO_PNR := $(ECO)/pnr
 ECO_PATCH := eco/truncation.patch
 ECO_MODULES := ztd_eco_write_keep ztd_eco_rebuild
-ECO_COPY := Makefile design.json rtl tb tools scripts constraints flow
+ECO_COPY := Makefile design.json rtl tb tools scripts constraints flow tests
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO)) THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT)
 ECO_NETLIST := $(ECO_PNR)/7_eco_logic.v
 
-.PHONY: eco-src eco-synth eco-cells eco eco-gds eco-equivalence eco-scan-test eco-reset-test eco-signoff
+.PHONY: eco-src eco-synth eco-cells eco eco-gds eco-route-check eco-equivalence eco-scan-test eco-reset-test eco-signoff \
+	ci-eco-function ci-eco-flow ci-eco-equivalence
 
 # PATCHED SOURCES
 eco-src: $(ECO)/design.json
@@ -39,7 +40,7 @@ $(ECO)/synth/$(TOP).v: $(ECO_SRC)/design.json FORCE
 # The gates that the layout stage adds are synthesized from small modules that restate the
 # patch at its insertion points. Equivalence proves the result against the patched RTL.
 $(STAMPS)/eco_cells.hash: FORCE
-	@python3 scripts/stamp.py $@ $(addprefix eco/cells/,$(addsuffix .sv,$(ECO_MODULES))) eco/patch_cells.py \
+	@python3 scripts/stamp.py $@ $(addprefix eco/cells/,$(addsuffix .sv,$(ECO_MODULES))) eco/cells/patch.sdc eco/patch_cells.py \
 		--text "$(call ECO_CELLS_RUN,module,netlist,source)"
 
 $(ECO)/cells/cells.tcl: $(STAMPS)/eco_cells.hash
@@ -76,6 +77,16 @@ $(ECO_PNR)/7_eco.gds: $(ECO_PNR)/7_eco.odb flow/gds_merge.py
 		|| { tail -20 $(ECO_PNR)/logs/gds.log; false; }
 	@! grep -m 5 "Macro not found in LEF" $(ECO_PNR)/logs/gds.log || { rm -f $@; false; }
 
+# ROUTED DESIGN CHECK
+# Slack at both corners, opens and the router's markers of the ECO database, as for the base.
+eco-route-check: ROUTE_CHECK_ODB = $(ECO_PNR)/7_eco.odb
+eco-route-check: ROUTE_CHECK_SDC = $(ECO)/synth/$(TOP).sdc
+eco-route-check: ROUTE_CHECK_OUT = $(ECO_PNR)/route_check
+eco-route-check: $(ECO_PNR)/7_eco.odb
+	rm -rf $(ECO_PNR)/route_check
+	$(ROUTE_CHECK_RUN) > $(ECO_PNR)/logs/route_check.log 2>&1 || { tail -20 $(ECO_PNR)/logs/route_check.log; false; }
+	python3 scripts/flow_gate.py $(ECO_PNR)/route_check/figures.txt $(ECO_PNR)/7_eco_drc.rpt --name $(TOP)_eco
+
 # PROOFS AND TESTS OF THE ECO LAYOUT
 # The copy's own rules prove its synthesized netlist against the patched RTL, and the ECO
 # layout's netlist against that one, register by register. Scan and reset tests run there too.
@@ -92,6 +103,21 @@ eco-reset-test: $(ECO_NETLIST) $(ECO_SRC)/design.json
 	$(ECO_MAKE) reset-test NETLIST=$(abspath $(ECO_NETLIST))
 
 # SIGN-OFF OF THE ECO
+ECO_SIGNOFF_RUN = signoff run signoff/$(TOP)_eco.toml -j $(THREADS) -D build=$(BUILD) -D views=$(VIEWS)
+
 eco-signoff: $(ECO_PNR)/7_eco.gds $(ECO)/design.json $(ECO)/synth/$(TOP).v $(VIEWS)/done
-	$(MAKE) eco-equivalence eco-scan-test eco-reset-test
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) -D build=$(BUILD) -D views=$(VIEWS) --out $(SIGNOFF_OUT)/eco
+	$(MAKE) eco-route-check eco-equivalence eco-scan-test eco-reset-test
+	$(ECO_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/eco
+
+# CI OF THE ECO
+# CI runs the ECO bench on the patched RTL. The ECO stage and its proofs add about 17 minutes,
+# which would take CI past its 30, so they run in eco-signoff and from these targets by hand.
+ci-eco-function: $(ECO)/design.json
+	$(ECO_SIGNOFF_RUN) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_function
+
+ci-eco-flow:
+	$(MAKE) eco
+	$(MAKE) eco-route-check
+
+ci-eco-equivalence:
+	$(MAKE) eco-equivalence

@@ -224,8 +224,8 @@ diff -ruN a/constraints/zerotree_decoder.sdc b/constraints/zerotree_decoder.sdc
 +# The truncation register is loaded only at a configuration barrier, when the lanes, the merger
 +# and its FIFO are idle, and in the cycle after it changes no lane makes a decode write and the
 +# FIFO loads no output register (assertions in ztd_lane_banks and ztd_output_fifo). Its paths to
-+# the bank write enables and the output data registers therefore take two periods. The scan link
-+# out of the register stays at one, and shift mode has no such path.
++# the bank write enables and the output data registers therefore take two periods. The scan link out of
++# the register stays at one, and shift mode has no such path.
 +if {$sdc_mode ne "shift"} {
 +    set truncation_regs [get_cells {u_parser.truncation_q*}]
 +    set truncation_ends [get_cells {g_lane*.u_lane.u_banks.p0_dec_we_q* u_merger.u_fifo.out_data_q*}]

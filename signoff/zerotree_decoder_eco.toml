@@ -14,14 +14,13 @@ def = "$build/eco/pnr/7_eco.def"
 gds = "$build/eco/pnr/7_eco.gds"
 
 # FROZEN BASE
-# Fill cells are taken out around the patch cells and laid again, so they move. The four
-# truncation flops are new sinks of the configuration register's clock leaf.
+# The four truncation flops are new sinks of the configuration register's clock leaves.
 [frozen]
 start = "$build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-except = ["FILLER_*", "u_parser.truncation_q*"]
-reason = "fill cells are removed before the patch cells are legalized and laid again after routing; the truncation flops are the ECO's new registers on an existing clock leaf"
+except = ["u_parser.truncation_q*"]
+reason = "the truncation flops are the ECO's new registers, on existing leaves of the configuration register's gated clock"
 
 # At most 300 cells of the base may move or change size.
 [[goal]]
