@@ -114,3 +114,12 @@ compares the layout with the routed base DEF: ports, pins and their order, the o
 tree and the placement must be unchanged, and so must the met5 straps and their vias. The
 truncation flops (new clock sinks) and the fill cells are the listed exceptions. A goal holds the
 base cells moved or resized to at most 300.
+
+Results
+-------
+
+The whole sign-off run R14 (``runs/r14_eco_signoff.rst``) passed 29 checks on the ECO layout,
+frozen and goals included: no base cell moved or was resized, and 550 cells were added. Setup at
+ss misses by 0.255 ns on 17 output data registers, behind the FIFO read mux and the half-step
+logic, and stands in ``signoff/pending``. The ECO revision is therefore not signed off. The tries
+that led to this layout, one with the half step at the FIFO write side among them, are in R13.

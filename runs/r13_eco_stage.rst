@@ -16,6 +16,10 @@ try   change                                 setup (ns)    TNS (ns)   hold   lim
 2     anchored cells, buffers per patch      -5.681        -271.5     +0.09  0
 3     two-cycle truncation paths             -5.638        -268.7     +0.10  0
 4     constraints read again after edits     +0.100        0          +0.09  0
+5     every base cell held                   -0.757        -19.2      +0.09  0
+6     patch cells synthesized for delay      -0.546        -9.2       +0.09  0
+7     only clock tree cells held             -0.535        -8.8       +0.09  0
+8     half step at the FIFO write side       -3.069        -1120.8    +0.09  505 pins
 ====  =====================================  ============  =========  =====  ==============
 
 * Try 1 placed the new cells at the mean place of their neighbours. Two of the four truncation
@@ -51,8 +55,28 @@ try   change                                 setup (ns)    TNS (ns)   hold   lim
   (``eco_lane0_truncation0``).
 * With the net renamed, ``frozen`` found 6 clock buffers and 159 other base cells moved by up
   to 2.7 um. The legalizing steps of the routed repair had moved the neighbours of the cells
-  that it sized up. The stage now holds every base cell from the patch to the end, and the
-  frozen table no longer names fill cells, which that check does not count.
+  that it sized up. Try 5 holds every base cell from the patch to the end, and the frozen table
+  no longer names fill cells, which that check does not count. The repairs could then no longer
+  move base cells beside the FIFO read mux, and the output data registers missed by 0.76 ns:
+  the mux output arrives at 12.2 ns and the half-step logic, sized for area, took 3.9 ns more
+  (an ``or4`` chain).
+* Try 6 synthesizes the patch modules for delay (``eco/cells/patch.sdc``): 41 cells a lane and
+  163 in the merger, 396 new cells in all. The half-step logic took 3.0 ns, and the miss fell to
+  0.55 ns on ``out_data_q[12]``, with the mux output at 12.9 ns and the data required at
+  15.37 ns. Try 7 let the repairs move base cells again, with the clock tree held, and gained
+  0.01 ns, so base cells stay held.
+* Try 8 moved the half step to the FIFO write side, behind the last gather stage's register,
+  with the two-cycle paths ending at the FIFO entries. Its bench passed with 29 of 30 mutants
+  (the survivor is a lost reset of ``lane_idle`` that no port can see, as the stage flops of
+  every region release together and the register reloads at the first edge). But the patch
+  then sat in the crowded gather stage beside the east edge, 131 um from its anchor, and drove
+  the FIFO's buffer trees: 505 pins went past their limits, most repair rounds did not route
+  (RCX-0953), and setup missed by 3.07 ns. It is not kept.
+
+The layout of try 6 is the ECO revision's layout. The setup miss of 0.55 ns at ss stands in
+``signoff/pending``. Closing it needs the output registers' read mux to be faster, which means
+moving or sizing base cells in the packed FIFO, or a FIFO with the half step stored per entry,
+which needs more flops than the four of the change.
 
 Equivalence
 -----------
