@@ -74,3 +74,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_decision_rate_pct"   # workload run: decisions / (LANES x cycles), in percent
 min = 85
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"              # 3075.60 x 2050.40 um, 55% starting utilization of the frozen netlist
+max = 6306211
