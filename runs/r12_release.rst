@@ -53,6 +53,7 @@ figure                             value
 =================================  ==========================================================
 setup, func, ss / tt / ff          +0.069 / +1.444 / +1.995 ns, no endpoint misses
 setup, shift, ss / tt / ff         +15.317 / +17.500 / +18.291 ns
+recovery, shift, ss / tt / ff      +3.669 / +6.352 / +7.473 ns (the 9.6 ns bound on ``rst_n``)
 hold, ss / tt / ff (both modes)    +0.351 / +0.160 / +0.095 ns; removal +0.083 ns at ff
 recovery, func, ss                 +0.705 ns
 decoder loop at ss (DR-10)         +0.95 ns at ``range_q`` of lane 0 (see below)

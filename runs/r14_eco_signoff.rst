@@ -30,7 +30,8 @@ Figures
 figure                             value
 =================================  ==========================================================
 setup, func, ss / tt / ff          -0.255 (17 endpoints, TNS -2.31) / +1.445 / +1.996 ns
-setup, shift, ss / tt / ff         +3.669 / +6.352 / +7.473 ns (the 9.6 ns bound on ``rst_n``)
+setup, shift, ss / tt / ff         +15.317 / +17.501 / +18.290 ns, as in R12
+recovery, shift, ss / tt / ff      +3.669 / +6.352 / +7.473 ns (the 9.6 ns bound on ``rst_n``)
 hold, func, ss / tt / ff           +0.322 / +0.153 / +0.083 ns
 hold, shift, ss / tt / ff          +0.351 / +0.159 / +0.094 ns
 port skew, clock-pin slew          0.180 ns; 115.1 ps
