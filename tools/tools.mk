@@ -26,12 +26,13 @@ NETLIST_RUN = env NETLIST_ODB='$<' NETLIST_OUT='$@' NETLIST_LEFS='$(TECH_LEF) $(
 	laypnr -threads $(THREADS) -no_splash -exit tools/write_netlist.tcl
 
 # HAND-OFF VIEWS
-# The view's constraints leave out the port drivers, which the timing model would otherwise
-# count into every arc.
-VIEWS_RUN = env VIEWS_OUT='$(HANDOFF)' VIEWS_TOP='$(TOP)' VIEWS_CORNER='$(1)' VIEWS_ROLE='$(call corner_role,$(1))' \
+# $(1) corner, $(2) database, $(3) constraints, $(4) output folder, and $(5) a mode for a session
+# that writes only that mode's constraints. The timing views take the func mode and leave out the
+# port drivers, which the timing model would otherwise count into every arc.
+VIEWS_RUN = env VIEWS_OUT='$(4)' VIEWS_TOP='$(TOP)' VIEWS_CORNER='$(1)' VIEWS_ROLE='$(call corner_role,$(1))' \
 	VIEWS_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)' \
 	VIEWS_LIBS='$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)' \
-	VIEWS_ODB='$(PNR)/6_final.odb' VIEWS_SDC='$(SDC)' SDC_MODE=func SDC_VIEW=1 \
+	VIEWS_ODB='$(2)' VIEWS_SDC='$(3)' $(if $(5),VIEWS_MODE='$(5)' SDC_MODE='$(5)',SDC_MODE=func SDC_VIEW=1) \
 	VIEWS_RC_RULES='$(RC_RULES)/rules.openrcx.sky130A.$(call corner_rc,$(1)).calibre' \
 	laypnr -threads $(THREADS) -exit tools/views.tcl
 
@@ -65,3 +66,7 @@ SIGNOFF_VALIDATE = signoff validate
 # design may use: $(1) module, $(2) netlist, $(3) source.
 ECO_CELLS_RUN = gatesyn --top $(1) --lib $(LIB_SLOW) --lef $(TECH_LEF) --threads $(THREADS) \
 	$(addprefix --dont-use ,$(DONT_USE)) --same-polarity --sdc eco/cells/patch.sdc -o $(2) $(3)
+
+# CLOCK INSERTION DELAY
+CLOCK_BREAKDOWN_RUN = env SDC_MODE=func CLOCK_OUT='$(PNR)/clock_breakdown' CLOCK_ODB='$(PNR)/6_final.odb' CLOCK_SDC='$(SDC)' \
+	CLOCK_SPEFS='$(CLOCK_SPEFS)' laypnr -threads $(THREADS) -no_splash -exit flow/reports/clock_breakdown.tcl
