@@ -121,3 +121,10 @@ ci-eco-flow:
 
 ci-eco-equivalence:
 	$(MAKE) eco-equivalence
+
+# HAND-OFF VIEWS OF THE ECO
+# The base recipe writes them from the ECO database and the ECO revision's constraints.
+.PHONY: eco-views
+
+eco-views: $(ECO_PNR)/7_eco.odb $(ECO_PNR)/7_eco.gds
+	$(call HANDOFF_VIEWS,$(ECO_PNR)/7_eco.odb,$(ECO_PNR)/7_eco.gds,$(ECO)/synth/$(TOP).sdc,$(ECO)/handoff)
