@@ -35,3 +35,16 @@ layout-reports: $(PNR)/5_route.odb
 		--table $(PNR)/channel_usage.txt --png $(PNR)/channel_usage.png
 
 .PHONY: layout-reports
+
+# CLOCK INSERTION DELAY
+# Make-up of the clock arrival at the earliest and the latest register of the final database, stage
+# by stage at ss, tt and ff. It takes the flow's own extraction unless CLOCK_SPEFS names other
+# files, and extracts tt, which the flow does not, in its own session.
+CLOCK_SPEFS ?= ss=$(abspath $(PNR)/6_final_slow.spef) ff=$(abspath $(PNR)/6_final_fast.spef)
+
+clock-breakdown: $(PNR)/6_final.odb
+	mkdir -p $(PNR)/logs
+	$(CLOCK_BREAKDOWN_RUN) > $(PNR)/logs/clock_breakdown.log 2>&1 || { tail -20 $(PNR)/logs/clock_breakdown.log; false; }
+	cat $(PNR)/clock_breakdown/clock_breakdown.txt
+
+.PHONY: clock-breakdown
