@@ -51,39 +51,46 @@ Lane
 Output merger
 -------------
 
-The reconstruction is placed on the read side of the output FIFO, in front of the output data
-registers (``out_data_q``), so each bit of the change has one load. For each of the four
-coefficients of a beat with a nonzero magnitude, bit ``T-1`` of the magnitude is set when ``T`` is
-at least 1. The stored magnitude bits below plane ``T`` are zero, because those planes were never
-written and the bank was cleared before the block, so setting the bit is the same as adding
-``2^(T-1)``. Zero coefficients and the sign bits pass unchanged.
+The reconstruction is placed between the output data registers (``out_data_q``) and the
+coefficient data pins (``m_axis_tdata``). For each of the four coefficients of a beat with a
+nonzero magnitude, bit ``T-1`` of the magnitude is set when ``T`` is at least 1. The stored
+magnitude bits below plane ``T`` are zero, because those planes were never written and the bank
+was cleared before the block, so setting the bit is the same as adding ``2^(T-1)``. Zero
+coefficients and the sign bits pass unchanged. The FIFO, its read mux and the output registers
+are those of the base revision.
 
 Size
 ----
 
 The RTL change is four flops (``u_parser.truncation_q``), one gate at each of the ten decode write
-enables, one test of the written magnitude in each lane, and the half-step logic of the merger.
+enables, one test of the written magnitude in each lane, and the half-step logic in front of the
+60 magnitude pins.
 
 Timing of the truncation paths
 ------------------------------
 
 The truncation register sits beside the configuration register at the west end of the band,
 and its bits reach every lane and the merger at the east edge, up to 2.9 mm away. The register
-is loaded only at a configuration barrier, when the lanes, the merger and its FIFO are idle. A
-decode write needs the next segment's header to pass the parser, the dispatcher and the lane
-FIFO first, and an output register load needs a finished block, so neither can come in the cycle
-after the register changes. The ECO constraints therefore give the paths from
-``u_parser.truncation_q`` to the decode write enables (``p0_dec_we_q``) and the output data
-registers (``out_data_q``) two periods for setup, with hold at the launch edge. Two assertions
-of the patched RTL check the premise in every bench run: no lane has a decode write
-(``wr_valid``) and the FIFO loads no output register (``pop``) in the cycle after the field
-changes. The scan link out of the register keeps one period, and shift mode has no such path.
+is loaded only at a configuration barrier, when the lanes, the merger, its FIFO and its output
+registers are idle. A decode write needs the next segment's header to pass the parser, the
+dispatcher and the lane FIFO first, and a beat on the output needs a finished block, so neither
+can come in the cycle after the register changes. The ECO constraints therefore give the paths
+from ``u_parser.truncation_q`` to the decode write enables (``p0_dec_we_q``) and to the
+``m_axis_tdata`` pins two periods for setup, with hold at the launch edge. Two assertions of the
+patched RTL check the premise in every bench run: no lane has a decode write (``wr_valid``), and
+``m_axis_tvalid`` is low, in the cycle after the field changes. The data pins may therefore
+change while ``m_axis_tvalid`` is low, which the stream protocol allows. The scan link out of the
+register keeps one period, and shift mode has no such path.
+
+The paths from ``out_data_q`` through the nonzero test to the pins are single-cycle paths within
+the output budget of 4.3 ns. On the base layout the data pins had 1.54 to 3.26 ns of setup slack
+at ss (R12), and that room takes the half-step logic.
 
 Layout change
 -------------
 
 The stage ``eco/7_eco.tcl`` reads the routed base database and makes these edits, all found by
-register name:
+register or pin name:
 
 * Four scan flops ``u_parser.truncation_q[3:0]`` are created beside the configuration register,
   two on each leaf of its gated clock, on its reset and its scan enable, with their data from
@@ -91,16 +98,16 @@ register name:
 * Each lane gets one copy of the synthesized module ``eco/cells/ztd_eco_write_keep.sv`` (41
   cells), between the refinement unit's write register and the D pins of its two
   ``p0_dec_we_q``.
-* The merger gets the synthesized module ``eco/cells/ztd_eco_rebuild.sv`` (163 cells) between
-  the FIFO read mux and the 60 magnitude bits of ``out_data_q``.
+* The merger gets the synthesized module ``eco/cells/ztd_eco_rebuild.sv`` (143 cells) in front
+  of the buffer that drives each of the 60 magnitude pins, with the output registers' outputs for
+  its nonzero tests. The pin buffers, the registers' own loads and the scan links are untouched.
 * Each patch takes the truncation bits through four buffers of its own.
 
 The patch modules restate the patched RTL at the insertion points, and the proofs of the layout
 netlist against the patched RTL's synthesis cover them. They are synthesized for delay
-(``eco/cells/patch.sdc``). Behind the FIFO read mux the half-step logic took 3.9 ns at ss sized
-for area and 3.0 ns sized for delay, and the output registers still miss (R13). New cells start at their patch's anchor
-(the lane's write register, the output registers), or at the register that they feed, and
-legalizing moves only them. Every base cell is held from then to the end of the stage, so the
+(``eco/cells/patch.sdc``). New cells start at their patch's anchor (the lane's write register,
+the output registers), or at the register or pin buffer that they feed, and legalizing moves only
+them. Every base cell is held from then to the end of the stage, so the
 repairs size base cells in place and move only new ones. The changed nets are routed again, and
 the limits, timing, antennas and hold are repaired as in the final stage of the base. No base
 cell is removed, and fill cells are taken out and laid again.

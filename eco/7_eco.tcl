@@ -213,27 +213,46 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # RECONSTRUCTION
-# The magnitude bits of the four coefficients (bits 14 to 0 of each 16) pass through the patch on
-# their way from the FIFO read mux to the output data registers. Sign bits are untouched.
+# The magnitude bits of the four coefficients (bits 14 to 0 of each 16) pass through the patch
+# just before the buffer that drives each data pin, and the patch reads the output data registers
+# for its nonzero test. The pin buffers, sign bits, the registers' own loads and the scan links
+# stay as they are.
 set inputs [dict create]
 set outputs [dict create]
 set output_places [dict create]
-set rebuilt {}
 set data_flops {}
 for {set coefficient 0} {$coefficient < 4} {incr coefficient} {
   for {set bit 0} {$bit < 15} {incr bit} {
-    set flop [register "u_merger.u_fifo.out_data_q\[[expr {16 * $coefficient + $bit}]\]"]
+    set index [expr {16 * $coefficient + $bit}]
     set port [expr {15 * $coefficient + $bit}]
-    dict set inputs "magnitude\[$port\]" [pin_net $flop D]
-    set net [new_net "eco_rebuilt$port"]
-    dict set outputs "rebuilt\[$port\]" $net
-    dict set output_places "rebuilt\[$port\]" [$flop getLocation]
-    lappend rebuilt $flop $net
+    set flop [register "u_merger.u_fifo.out_data_q\[$index\]"]
+    dict set inputs "magnitude\[$port\]" [pin_net $flop Q]
     lappend data_flops $flop
+
+    set pin [$block findBTerm "m_axis_tdata\[$index\]"]
+    if {$pin eq "NULL"} {
+      error "the base database has no pin m_axis_tdata\[$index\]"
+    }
+    set data_net [$pin getNet]
+    set drivers [lmap iterm [$data_net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {[llength $drivers] != 1 || [llength [$data_net getITerms]] != 1} {
+      error "m_axis_tdata\[$index\] has [llength [$data_net getITerms]] cell pins on its net, one driver was expected"
+    }
+    set driver [lindex $drivers 0]
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__(clk)?buf_\d+$} $master]} {
+      error "m_axis_tdata\[$index\] is driven by $master, a buffer was expected"
+    }
+    set rebuilt [new_net "eco_rebuilt$port"]
+    dict set inputs "pin_data\[$port\]" [pin_net $buffer A]
+    dict set outputs "rebuilt\[$port\]" $rebuilt
+    dict set output_places "rebuilt\[$port\]" [$buffer getLocation]
+    reconnect $buffer A $rebuilt
   }
-}
-foreach {flop net} $rebuilt {
-  reconnect $flop D $net
 }
 add_patch ztd_eco_rebuild rebuild_ $inputs $outputs [centre $data_flops] $output_places
 

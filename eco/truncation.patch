@@ -128,42 +128,44 @@ diff -ruN a/rtl/ztd_output_fifo.sv b/rtl/ztd_output_fifo.sv
  
    // WRITE SIDE, FROM THE GATHER CHAIN
    input  logic             wr_valid,
-@@ -87,10 +88,34 @@
-     .gclk    (out_clk)
-   );
+@@ -91,12 +92,36 @@
+     out_data_q <= store_q[rd_ptr_q];
+   end
  
 +  // RECONSTRUCTION
 +  // Below the truncation plane every stored magnitude bit is zero, so setting the bit of half a
-+  // step is the same as adding it.
-+  logic [WIDTH-1:0] head_data;
++  // step is the same as adding it. It is done after the output data registers, on the way to the
++  // pins, where the output budget leaves room.
 +  logic [WIDTH-1:0] rebuilt_data;
 +  logic [14:0]      half_step;
 +
-+  assign head_data = store_q[rd_ptr_q];
 +  assign half_step = (truncation == 4'd0) ? 15'd0 : 15'd1 << (truncation - 4'd1);
 +
 +  always_comb begin
-+    rebuilt_data = head_data;
++    rebuilt_data = out_data_q;
 +    for (int c = 0; c < 4; c++) begin
-+      if (head_data[16 * c +: 15] != 15'd0) begin
-+        rebuilt_data[16 * c +: 15] = head_data[16 * c +: 15] | half_step;
++      if (out_data_q[16 * c +: 15] != 15'd0) begin
++        rebuilt_data[16 * c +: 15] = out_data_q[16 * c +: 15] | half_step;
 +      end
 +    end
 +  end
 +
-   always_ff @(posedge out_clk) begin
--    out_data_q <= store_q[rd_ptr_q];
-+    out_data_q <= rebuilt_data;
-   end
- 
-+  // The truncation field changes only at a configuration barrier, and its paths into the output
-+  // data registers are timed over two cycles, so no entry may be loaded in the cycle after.
-+  assert property (@(posedge clk) disable iff (!rst_n) (truncation != $past(truncation)) |-> !pop)
-+    else $error("output register load in the cycle after the truncation field changed");
++  // The truncation field changes only at a configuration barrier, with the FIFO and its output
++  // registers empty, and its paths to the data pins are timed over two cycles. The valid must
++  // therefore stay low in the cycle after a change.
++  assert property (@(posedge clk) disable iff (!rst_n) (truncation != $past(truncation)) |-> !out_valid_q)
++    else $error("output valid in the cycle after the truncation field changed");
 +
    // The credit count bounds the writes, so a full FIFO is never written.
    assert property (@(posedge clk) disable iff (!rst_n) !(wr_valid && count_q == (PTR_BITS + 1)'(DEPTH)))
      else $error("output FIFO overflow");
+ 
+   assign out_valid = out_valid_q;
+-  assign out_data = out_data_q;
++  assign out_data = rebuilt_data;
+   assign out_last = out_last_q;
+   assign empty = (count_q == '0) & ~out_valid_q;
+ 
 diff -ruN a/rtl/ztd_parser.sv b/rtl/ztd_parser.sv
 --- a/rtl/ztd_parser.sv
 +++ b/rtl/ztd_parser.sv
@@ -216,23 +218,26 @@ diff -ruN a/rtl/ztd_parser.sv b/rtl/ztd_parser.sv
 diff -ruN a/constraints/zerotree_decoder.sdc b/constraints/zerotree_decoder.sdc
 --- a/constraints/zerotree_decoder.sdc
 +++ b/constraints/zerotree_decoder.sdc
-@@ -127,6 +127,21 @@
+@@ -127,6 +127,24 @@
      set_multicycle_path 3 -hold -to $scan_out
  }
  
 +# TRUNCATION FIELD
 +# The truncation register is loaded only at a configuration barrier, when the lanes, the merger
-+# and its FIFO are idle, and in the cycle after it changes no lane makes a decode write and the
-+# FIFO loads no output register (assertions in ztd_lane_banks and ztd_output_fifo). Its paths to
-+# the bank write enables and the output data registers therefore take two periods. The scan link out of
-+# the register stays at one, and shift mode has no such path.
++# and its FIFO are idle. In the cycle after it changes no lane makes a decode write and
++# m_axis_tvalid is low (assertions in ztd_lane_banks and ztd_output_fifo), so its paths to the
++# bank write enables and to the coefficient data pins take two periods. The scan link out of the
++# register stays at one, and shift mode has no such path.
 +if {$sdc_mode ne "shift"} {
 +    set truncation_regs [get_cells {u_parser.truncation_q*}]
-+    set truncation_ends [get_cells {g_lane*.u_lane.u_banks.p0_dec_we_q* u_merger.u_fifo.out_data_q*}]
++    set truncation_enables [get_cells {g_lane*.u_lane.u_banks.p0_dec_we_q*}]
++    set truncation_pins [get_ports {m_axis_tdata[*]}]
 +    # Setup of the truncation paths at the second edge after the load.
-+    set_multicycle_path 2 -setup -from $truncation_regs -to $truncation_ends
++    set_multicycle_path 2 -setup -from $truncation_regs -to $truncation_enables
++    set_multicycle_path 2 -setup -from $truncation_regs -to $truncation_pins
 +    # Hold of the truncation paths stays at the launch edge.
-+    set_multicycle_path 1 -hold -from $truncation_regs -to $truncation_ends
++    set_multicycle_path 1 -hold -from $truncation_regs -to $truncation_enables
++    set_multicycle_path 1 -hold -from $truncation_regs -to $truncation_pins
 +}
 +
  # RESET

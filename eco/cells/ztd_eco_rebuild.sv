@@ -1,6 +1,7 @@
-// Half-step reconstruction of the four magnitudes of an output beat.
+// Half-step reconstruction of the four magnitudes of an output beat, at the data pins.
 module ztd_eco_rebuild (
-  input  logic [59:0] magnitude,         // four magnitudes of 15 bits
+  input  logic [59:0] magnitude,         // output data registers, four magnitudes of 15 bits
+  input  logic [59:0] pin_data,          // the same bits, at the input of each pin buffer
   input  logic [3:0]  truncation,
   output logic [59:0] rebuilt
 );
@@ -14,7 +15,7 @@ module ztd_eco_rebuild (
     logic nonzero;
 
     assign nonzero = magnitude[15 * c +: 15] != 15'd0;
-    assign rebuilt[15 * c +: 15] = magnitude[15 * c +: 15] | (half_step & {15{nonzero}});
+    assign rebuilt[15 * c +: 15] = pin_data[15 * c +: 15] | (half_step & {15{nonzero}});
   end
 
 endmodule
