@@ -52,7 +52,7 @@ include tools/tools.mk
 -include tools/pnr.mk tools/dft.mk
 -include eco/eco.mk
 
-.PHONY: all synth macro-views views route-check floorplan place cts route final gds early equivalence bench test signoff \
+.PHONY: all synth macro-views views route-check floorplan place cts route final gds early equivalence bench test signoff release \
 	scan-test reset-test \
 	validate ci FORCE
 .DELETE_ON_ERROR:
@@ -201,10 +201,17 @@ early: $(PNR)/3_place.def $(VIEWS)/done
 # project's own checks, for the base revision and then for the ECO revision.
 # The project's own scripts run first, since a failing sign-off run ends the recipe.
 signoff: $(PNR)/6_final.gds $(VIEWS)/done
-	$(MAKE) test scan-test reset-test route-check equivalence layout-reports pictures
+	$(MAKE) test scan-test reset-test route-check equivalence layout-reports pictures views clock-breakdown
 	$(MAKE) ci-floorplan-check ci-check-faults ci-power-sources
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/full
 	$(MAKE) eco-signoff
+
+# RELEASE
+# The release bars for both revisions, on what make signoff built and judged. Both runs write
+# their figures to runs/signoff.csv, one after the other.
+release: $(PNR)/6_final.gds $(ECO_PNR)/7_eco.gds
+	$(SIGNOFF_RUN) --release --record --out $(SIGNOFF_OUT)/release
+	$(ECO_SIGNOFF_RUN) --release --record --out $(SIGNOFF_OUT)/eco_release
 
 # SCAN AND RESET
 # Shift through every chain of the last stage netlist, and a four-state reset check of the RTL and

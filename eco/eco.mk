@@ -106,7 +106,7 @@ eco-reset-test: $(ECO_NETLIST) $(ECO_SRC)/design.json
 ECO_SIGNOFF_RUN = signoff run signoff/$(TOP)_eco.toml -j $(THREADS) -D build=$(BUILD) -D views=$(VIEWS)
 
 eco-signoff: $(ECO_PNR)/7_eco.gds $(ECO)/design.json $(ECO)/synth/$(TOP).v $(VIEWS)/done
-	$(MAKE) eco-route-check eco-equivalence eco-scan-test eco-reset-test
+	$(MAKE) eco-route-check eco-equivalence eco-scan-test eco-reset-test eco-views
 	$(ECO_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/eco
 
 # CI OF THE ECO
