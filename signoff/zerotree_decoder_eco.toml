@@ -63,12 +63,20 @@ stage = "layout"
 reason = "the flow swaps in mux-D scan flops after the floorplan and stitches the chains after global placement"
 
 # RTL COMPARISON
+# The reader of the RTL packs some unpacked arrays into one vector with element 0 at the top,
+# while synthesis keeps each element by its own index. These registers pair by function.
 [[retimed]]
-registers = ["g_lane*.u_lane.u_coefgen.*", "g_lane*.u_lane.u_list.*", "g_lane*.u_lane.u_decoder.*",
-             "g_lane*.u_lane.u_walker.*", "g_lane*.u_lane.u_refine.*", "g_lane*.u_lane.u_banks.*",
-             "g_lane*.u_lane.u_bitbuf.*", "g_lane*.u_lane.cand0_hot*", "g_lane*.u_lane.cand1_hot*",
-             "g_lane*.u_lane.item_ready*", "u_merger.queue_tag_q*"]
-reason = "synthesis keeps every register by name, but the reading of the RTL names some of them after the nets that they drive (item_ready, cand0_hot) and flattens the arrays of two of the five identical lanes (ctx_state[116] for ctx_state[19][2]), so their next states cannot be paired; the project proves the synthesized netlist equal to the RTL, and the routed netlist equal to the synthesized one, register by register"
+registers = ["g_lane*.u_lane.u_decoder.ctx_mps", "g_lane*.u_lane.u_walker.frame_root_q", "g_lane*.u_lane.u_walker.frame_ll_q",
+             "g_lane*.u_lane.u_banks.p0_en_q", "g_lane*.u_lane.u_banks.p0_dec_we_q", "g_lane*.u_lane.u_banks.p0_clr_we_q",
+             "g_lane*.u_lane.u_banks.p1_en_q", "g_lane*.u_lane.u_coefgen.entry_ready_q", "g_lane*.u_lane.u_coefgen.entry_forward_q",
+             "g_lane*.u_lane.u_coefgen.view_ready_q", "g_lane*.u_lane.u_coefgen.view_parity_q", "g_lane*.u_lane.u_list.cache_filled_q"]
+reason = "one-bit unpacked arrays: the reading of the RTL names element i of x[N] as x[N-1-i] (p0_en_q[1] drives bank 0), while the netlist keeps x[i], so a pairing by name would match each element with its mirror"
+
+[[retimed]]
+registers = ["g_lane*.u_lane.u_decoder.ctx_state", "g_lane*.u_lane.u_walker.frame_node_q", "g_lane*.u_lane.u_walker.frame_rest_q",
+             "g_lane*.u_lane.u_walker.frame_mask_q", "g_lane*.u_lane.u_walker.frame_level_q", "g_lane*.u_lane.u_banks.clear_count_q",
+             "g_lane*.u_lane.u_banks.state_q"]
+reason = "multi-bit unpacked arrays: the reading of the RTL flattens them to one vector with element 0 at the top (ctx_state[19][2] becomes ctx_state[8]), while the netlist keeps ctx_state[19][2], so no name pairs them"
 
 # CROSSINGS
 [[crossing]]
