@@ -112,6 +112,23 @@ repairs size base cells in place and move only new ones. The changed nets are ro
 the limits, timing, antennas and hold are repaired as in the final stage of the base. No base
 cell is removed, and fill cells are taken out and laid again.
 
+Applying the ECO
+----------------
+
+``make eco-gds`` builds the ECO revision from a checkout. It builds the base revision first when
+``build/pnr/6_final.odb`` is missing, then:
+
+#. copies the sources to ``build/eco/src`` and applies ``eco/truncation.patch`` there;
+#. synthesizes the patched RTL with the base rules (``build/eco/synth``), for the proofs and
+   sign-off's comparisons;
+#. synthesizes the patch modules for delay (``build/eco/cells``);
+#. runs the stage ``eco/7_eco.tcl`` on the routed base database and writes
+   ``build/eco/pnr/7_eco.odb``, its DEF, netlist and SPEF, and the merged GDS.
+
+``make eco-signoff`` then runs the routed design check, both equivalence proofs, the scan and
+reset tests and ``make eco-views`` on the ECO database, and the sign-off command with
+``signoff/zerotree_decoder_eco.toml``. ``make signoff`` does the same for both revisions.
+
 Sign-off configuration
 ----------------------
 
