@@ -4,7 +4,7 @@ BUILD ?= $(ROOT)/build/tests/top
 PDK_ROOT ?= /opt/pdk
 CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-RTL := $(addprefix $(ROOT)/rtl/,ztd_pkg.sv ztd_clock_gate.sv ztd_reset_sync.sv ztd_input_skid.sv \
+RTL := $(addprefix $(ROOT)/rtl/,ztd_pkg.sv ztd_clock_gate.sv ztd_reset_sync.sv ztd_reset_stage.sv ztd_input_skid.sv \
 	ztd_parser.sv ztd_dispatcher.sv ztd_gather_stage.sv ztd_output_fifo.sv ztd_merger.sv \
 	zerotree_decoder.sv)
 BENCH := ztd_lane.sv ztd_top_tb.sv

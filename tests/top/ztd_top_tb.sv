@@ -241,9 +241,9 @@ module ztd_top_tb;
       if (s_axis_tready || m_axis_tvalid || irq || err_flags != 4'h0) fail("port active in reset");
     end
     rst_n = 1'b1;
-    // The synchronizer releases the logic at the second rising edge after rst_n rises, so
-    // s_axis_tready is first high after the third.
-    repeat (2) begin
+    // The synchronizer and the stage flop of each region release the logic at the third rising
+    // edge after rst_n rises, so s_axis_tready is first high after the fourth.
+    repeat (3) begin
       @(posedge clk);
       #1;
       if (s_axis_tready) fail("s_axis_tready high before the logic left reset");
