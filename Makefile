@@ -207,11 +207,12 @@ signoff: $(PNR)/6_final.gds $(VIEWS)/done
 	$(MAKE) eco-signoff
 
 # RELEASE
-# The release bars for both revisions, on what make signoff built and judged. Both runs write
-# their figures to runs/signoff.csv, one after the other.
+# The release bars for both revisions, on what make signoff built and judged. A release run
+# compares its figures with runs/signoff.csv and cannot record them, so the record comes from an
+# earlier whole run.
 release: $(PNR)/6_final.gds $(ECO_PNR)/7_eco.gds
-	$(SIGNOFF_RUN) --release --record --out $(SIGNOFF_OUT)/release
-	$(ECO_SIGNOFF_RUN) --release --record --out $(SIGNOFF_OUT)/eco_release
+	$(SIGNOFF_RUN) --release --out $(SIGNOFF_OUT)/release
+	$(ECO_SIGNOFF_RUN) --release --out $(SIGNOFF_OUT)/eco_release
 
 # SCAN AND RESET
 # Shift through every chain of the last stage netlist, and a four-state reset check of the RTL and
