@@ -142,8 +142,31 @@ base cells moved or resized to at most 300.
 Results
 -------
 
-The whole sign-off run R14 (``runs/r14_eco_signoff.rst``) passed 29 checks on the ECO layout,
-frozen and goals included: no base cell moved or was resized, and 550 cells were added. Setup at
-ss misses by 0.255 ns on 17 output data registers, behind the FIFO read mux and the half-step
-logic, and stands in ``signoff/pending``. The ECO revision is therefore not signed off. The tries
-that led to this layout, one with the half step at the FIFO write side among them, are in R13.
+The ECO revision is signed off. In the release run R17 (``runs/r17_release.rst``) its whole
+sign-off run and its release bars gave ``SIGNOFF PASS`` on the layout that ``make eco-gds`` built
+from a clean clone of the release commit. The ``frozen`` check compared that layout with the
+base DEF:
+
+=================================  =========================================================
+figure                             value (R17)
+=================================  =========================================================
+cells added                        516 (4 flops, 143 in the merger patch, 5 x 41 in the lanes,
+                                   the truncation buffers and the repairs' buffers, diodes)
+base cells moved or resized        0 and 0 (goal at most 300)
+base cells removed                 2
+nets routed again                  5,007
+ports, pins, outline, clock tree,  unchanged
+placement, met5 and via4
+setup at ss / tt / ff              +0.073 / +1.447 / +1.997 ns
+setup at the data pins, ss         +0.781 ns at ``m_axis_tdata[1]``
+hold at ss / tt / ff               +0.351 / +0.158 / +0.094 ns, removal +0.083 ns at ff
+=================================  =========================================================
+
+The layout netlist is proved equal to the synthesis of the patched RTL, register by register,
+and that synthesis to the patched RTL (``make eco-equivalence``); sign-off's ``equiv`` and
+``rtl`` checks prove the same on their own. The ECO bench of twelve runs, gate simulation of the
+synthesized and final netlists, the scan shift and the reset check pass on the ECO revision.
+
+R14 had left setup at ss 0.255 ns short behind the FIFO read mux with the half step in front of
+the output registers. Moving the half step to the data pins closed it (R16), and the tries that
+led to R14 are in R13.

@@ -11,32 +11,39 @@ differ only in the truncation field of the configuration word.
 ========  =====================================  ==================================  ================
 revision  layout                                 sign-off                            state
 ========  =====================================  ==================================  ================
-base      ``make gds`` at commit ``7b7883d``     R12 (``runs/r12_release.rst``)      signed off
-ECO       ``eco/7_eco.tcl`` on the routed        R14 (``runs/r14_eco_signoff.rst``)  not signed off,
-          base database, commit ``e648883``                                          setup at ss
-                                                                                     misses 0.255 ns
+base      ``make gds`` at commit ``ed8cf40``     R17 (``runs/r17_release.rst``)      signed off
+ECO       ``make eco-gds`` at commit             R17 (``runs/r17_release.rst``)      signed off
+          ``ed8cf40``, ``eco/7_eco.tcl`` on
+          the routed base database
 ========  =====================================  ==================================  ================
 
 Figures below come from the run that the text names. Pin positions and straps were read from a
-rebuilt final DEF that is byte-identical to R12's (sha256 ``e6c1b69c...``). The ECO leaves all of them unchanged, which the
-``frozen`` check of R14 compares.
+rebuilt final DEF that is byte-identical to R12's (sha256 ``e6c1b69c...``). The ECO leaves all of them unchanged, which
+the ``frozen`` check of R17 compares.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the final database into ``build/handoff/``:
+``make views`` writes the hand-off views of the base revision's final database into
+``build/handoff/``, and ``make eco-views`` those of the ECO revision into ``build/eco/handoff/``.
+Both name their files after the top, ``zerotree_decoder``:
 
-=============  ================================================================
-view           contents
-=============  ================================================================
-GDS            the merged layout, with the kit's cells and the SRAM macros
-LEF            the abstract, pins on met2 and met3, supply pins on met5
-Liberty        one timing model for each corner (ss, tt, ff), written from an SDC
-               without port drivers
-netlist        the final Verilog netlist, with scan
-SPEF           the parasitics of each RC corner
-SDC            the constraints of each mode (``func`` and ``shift``)
-=============  ================================================================
+==============================  ================================================================
+view                            contents
+==============================  ================================================================
+``.gds``                        the merged layout, with the kit's cells and the SRAM macros
+``.lef``                        the abstract, pins on met2 and met3, supply pins on met5
+``_<corner>.lib``               one timing model for each corner (ss, tt, ff), ``func`` mode,
+                                written from constraints without port drivers
+``.v``, ``_power.v``            the final netlist with scan, without and with supplies, fill,
+                                taps and decaps
+``_<corner>.spef``              the parasitics of each RC corner
+``_func.sdc``, ``_shift.sdc``   the constraints of each mode, resolved
+==============================  ================================================================
+
+``scripts/check_views.py`` runs at the end of both targets and fails when a port of the netlist
+is missing from the LEF or a Liberty model, has another direction or width there, or has no
+timing arc in a model. The limits of the views are listed in ``doc/release.rst``.
 
 The SRAM macros ship with a typical timing view only. Every slow and fast figure on a path
 through a macro is an estimate, timed with a 10% derate.
@@ -96,7 +103,7 @@ um inside the block and reach no edge.
 The static drop was judged with each strap fed only at its two ends, so the chip must feed every
 strap at both ends at least. In R12 the drop is 1.446% on VGND and 1.282% on VPWR, against the
 3% per rail that belongs wholly to this block, since it has no level below it. The ECO gives
-1.446% on VGND (R14). Any drop in the chip's grid up to the strap ends comes on top.
+1.446% on VGND (R17). Any drop in the chip's grid up to the strap ends comes on top.
 
 Clock
 -----
@@ -116,14 +123,14 @@ counts from the edge at the ``clk`` pin, which the constraints drive with a ``bu
 revision  ss (ns)      tt (ns)      ff (ns)      run
 ========  ===========  ===========  ===========  ===========================
 base      6.512        3.586        2.365        R12 sign-off, 22,997 pins
-ECO       6.519        3.588        2.366        R14 sign-off, 23,001 pins
+ECO       6.520        3.590        2.367        R17 sign-off, 23,001 pins
 ========  ===========  ===========  ===========  ===========================
 
 At ss the mean is 68% of the period. The chip's tree must therefore clock the port registers of
 the storage controller and of the inverse-transform block this much later than it delivers the
 edge to the ``clk`` pin, at each corner, or the budgets of 6.25 ns and 4.3 ns no longer hold.
 Inside the block every port register is within 0.132 ns of the mean in ``func`` and 0.183 ns in
-``shift`` at ss (R12), and within 0.130 ns and 0.180 ns in the ECO revision (R14).
+``shift`` at ss (R12), and within 0.127 ns and 0.179 ns in the ECO revision (R17).
 
 Make-up of the insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,7 +217,7 @@ Test
 
 Sixteen scan chains of mux-D flops run from ``scan_in[i]`` to ``scan_out[i]``. They hold 1,437 to
 1,438 flops each in the base revision (22,997 flops, R12) and 1,437 to 1,441 in the ECO revision
-(23,001 flops, R14), since the four truncation flops join one chain. The SRAM macros have no
+(23,001 flops, R17), since the four truncation flops join one chain. The SRAM macros have no
 built-in test and are not on the chains.
 
 To shift, the chip holds ``scan_en`` = 1 and ``test_mode`` = 1 and clocks ``clk`` at 25 MHz.
@@ -218,7 +225,7 @@ To shift, the chip holds ``scan_en`` = 1 and ``test_mode`` = 1 and clocks ``clk`
 budgets are 20 ns on ``scan_in``, ``scan_en`` and ``test_mode`` and on ``scan_out``, half the
 shift period. ``scan_out`` is 0 while ``scan_en`` is low. Loading every chain takes 1,438 cycles
 in the base revision and 1,441 in the ECO revision. The project's own scan test shifts through
-every chain of the final netlist (2,900 cycles in R12, 2,906 in R14). It does not simulate a
+every chain of the final netlist (2,900 cycles in R12, 2,906 in R17). It does not simulate a
 capture cycle.
 
 In ``func`` both ``scan_en`` and ``test_mode`` must be held at 0.

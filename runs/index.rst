@@ -27,14 +27,17 @@ R13    ECO stage, eight tries      ECO database     -0.546    -9.18      +0.092 
 R14    ECO whole sign-off          ECO GDS          -0.255    -2.31      +0.083     0          0          1.27
 R15    base under the area goal    GDS              +0.069    0          +0.083     0          0          1.27
 R16    ECO half step at the pins   ECO GDS          +0.073    0          +0.083     0          0          1.27
+R17    release 1.0, both           GDS, ECO GDS     +0.069    0          +0.083     0          0          1.27
+       revisions (ECO +0.073)
 =====  ==========================  ===============  ========  =========  =========  =========  =========  ===========
 
 Records: ``r01_sizing.rst``, ``r02_first_layout.rst``, ``r03_first_signoff_timing.rst``,
 ``r04_extracted_timing.rst``, ``r05_first_signoff.rst``, ``r06_macro_clock_fix.rst``,
 ``r07_walker_step.rst``, ``r08_freeze_outline.rst``, ``r09_release.rst``,
 ``r10_placement_repair.rst``, ``r11_clock_repeaters.rst``, ``r12_release.rst``,
-``r13_eco_stage.rst``, ``r14_eco_signoff.rst``, ``r15_base_limits.rst``, ``r16_eco_closure.rst``. R06 to R08 give
+``r13_eco_stage.rst``, ``r14_eco_signoff.rst``, ``r15_base_limits.rst``, ``r16_eco_closure.rst``, ``r17_release.rst``. R06 to R08 give
 the flow's own figures on extracted wires and the router's marker count. The layout of R07 also
 had a whole sign-off run, whose figures its record gives. R10 and R11 were judged by sign-off's
 ``slack``, ``electrical``, ``clocks`` and (R10) ``antenna`` checks alone. ``signoff.csv`` holds the
-figures that the sign-off command recorded in R12, which R15 wrote again unchanged.
+figures that the sign-off command recorded: the base's in R12, written again unchanged by R15,
+and the ECO revision's in R16. The release runs of R17 compared their figures with it.

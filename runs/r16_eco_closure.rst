@@ -62,9 +62,10 @@ figure                             value
 =================================  ==========================================================
 setup, func, ss / tt / ff          +0.073 / +1.447 / +1.997 ns (stream inputs, as the base)
 data pins, setup at ss             +0.781 ns at ``m_axis_tdata[1]``
-hold, func, ss / tt / ff           +0.322 / +0.153 / +0.083 ns
+hold, func, ss / tt / ff           +0.351 / +0.158 / +0.094 ns
+removal, func, ss / tt / ff        +0.322 / +0.153 / +0.083 ns
 setup / recovery, shift, ss        +15.3 / +3.669 ns
-frozen base                        0 cells moved, 0 resized, 2 removed (fill), 516 added;
+frozen base                        0 cells moved, 0 resized, 2 removed, 516 added;
                                    ports, pins, outline, clock tree, placement, met5 and via4
                                    unchanged
 RTL comparison, equivalence        22,861 of 22,861 next states; 23,006 of 23,006 registers
