@@ -105,6 +105,27 @@ nets routed again                  n/a                              5,007
 
 The ECO's surviving mutant is the lost reset of lane 1's ``lane_idle`` that R16 discusses.
 
+RTL comparison exception
+------------------------
+
+Both configurations now list 19 register arrays in two ``[[retimed]]`` groups, in place of whole
+lane units. The reader of the RTL packs some unpacked arrays into one vector with element 0 at the
+top, so their names do not pair with the netlist's: one-bit arrays pair each element with its
+mirror (``u_banks.p0_en_q[1]`` drives bank 0), and multi-bit arrays get flat names
+(``ctx_state[8]`` for ``ctx_state[19][2]``). The registers are matched by function instead.
+
+===========================  ==================================  ==================================
+``rtl`` registers            before (R15, R16)                   after (R17)
+===========================  ==================================  ==================================
+base                         23,242 of 23,337 proved, 95 on      22,857 of 22,857 proved
+                             random runs
+ECO                          23,246 of 23,341 proved, 95 on      22,861 of 22,861 proved
+                             random runs
+===========================  ==================================  ==================================
+
+With no entry at all the check fails (2,455 of 22,767 next states differ in the base). Whether
+each of the 19 arrays is needed on its own was not tried.
+
 CI
 --
 
