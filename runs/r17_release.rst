@@ -115,7 +115,7 @@ mirror (``u_banks.p0_en_q[1]`` drives bank 0), and multi-bit arrays get flat nam
 (``ctx_state[8]`` for ``ctx_state[19][2]``). The registers are matched by function instead.
 
 ===========================  ==================================  ==================================
-``rtl`` registers            before (R15, R16)                   after (R17)
+``rtl`` registers            before (R15 base, R14 ECO)          after (R17)
 ===========================  ==================================  ==================================
 base                         23,242 of 23,337 proved, 95 on      22,857 of 22,857 proved
                              random runs
