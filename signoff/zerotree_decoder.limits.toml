@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 160000                       # ceiling: twice the planned 80,000 at five lanes
+cells = 160000                       # twice the 80,000 estimate at five lanes; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 3                      # per rail, each SRAM at 5 mW
