@@ -52,9 +52,14 @@ ROUTE_CHECK_RUN = env SDC_MODE=func CHECK_OUT='$(ROUTE_CHECK_OUT)' CHECK_ODB='$(
 
 # SIMULATOR
 # Kit cells in the RTL (clock gates) take the kit's functional models.
-SIM_RUN = poppy sim --threads $(THREADS) -DFUNCTIONAL -DUNIT_DELAY= \
-	-v $(KIT)/sky130_fd_sc_hd/verilog/primitives.v -v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-	--top $(BENCH_TOP) $(RTL) $(BENCH_FILES)
+SIM_CELLS = -DFUNCTIONAL -DUNIT_DELAY= \
+	-v $(KIT)/sky130_fd_sc_hd/verilog/primitives.v -v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SIM_RUN = poppy sim --threads $(THREADS) $(SIM_CELLS) --top $(BENCH_TOP) $(RTL) $(BENCH_FILES)
+
+# TOP-LEVEL TEST
+# $(1) bench top, $(2) sources, with plusargs after it. The top-level test's sources set no time
+# unit, so the simulator is given the one that its delays are written in.
+TOP_SIM_RUN = poppy sim --threads $(THREADS) --timescale 1ns/1ps $(SIM_CELLS) --top $(1) $(2)
 
 # SIGN-OFF
 SIGNOFF_HOME = /opt/signoff
