@@ -225,13 +225,15 @@ reset-test: $(NETLIST)
 	python3 scripts/scan/reset_check.py --netlist $(NETLIST) --work $(BUILD)/reset_netlist --simulator "$(RESET_SIM)"
 
 # SIMULATION
+# A run passes on the simulator's exit 0 and BENCH PASS, since a failed assertion does not end a run.
 bench:
 	@mkdir -p $(BUILD)
 	@for run in $(BENCH_RUNS); do \
 		log=$(BUILD)/bench_$$(echo $$run | tr -d '+=,').log; \
 		echo "bench run $$run"; \
-		$(SIM_RUN) $$(echo $$run | tr ',' ' ') > $$log 2>&1; \
+		$(SIM_RUN) $$(echo $$run | tr ',' ' ') > $$log 2>&1; status=$$?; \
 		grep -E "^(BENCH|FIGURE)" $$log; \
+		test $$status -eq 0 || { echo "bench run $$run: simulator exit $$status"; grep -m 5 "^ERROR\|%Error" $$log; exit 1; }; \
 		grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log || exit 1; \
 	done
 
