@@ -26,14 +26,18 @@ NETLIST_RUN = env NETLIST_ODB='$<' NETLIST_OUT='$@' NETLIST_LEFS='$(TECH_LEF) $(
 	laypnr -threads $(THREADS) -no_splash -exit tools/write_netlist.tcl
 
 # HAND-OFF VIEWS
-# $(1) corner, $(2) database, $(3) constraints, $(4) output folder, and $(5) a mode for a session
-# that writes only that mode's constraints. The timing views take the func mode and leave out the
-# port drivers, which the timing model would otherwise count into every arc.
+# $(1) corner, $(2) database, $(3) constraints, $(4) output folder, $(5) mode, and $(6) the job of
+# the session: extract (the corner's parasitics, copied from the final layout's SPEF beside the
+# database, and the mode's timing model, with the abstract and netlists at tt), model (the mode's timing model on those parasitics) or sdc (the mode's
+# constraints alone). Timing models leave out the port drivers, which the model would otherwise
+# count into every arc. HELD_CONTROLS_<mode> names the controls whose paths a model session reports
+# with their case analysis lifted.
 VIEWS_RUN = env VIEWS_OUT='$(4)' VIEWS_TOP='$(TOP)' VIEWS_CORNER='$(1)' VIEWS_ROLE='$(call corner_role,$(1))' \
 	VIEWS_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)' \
 	VIEWS_LIBS='$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)' \
-	VIEWS_ODB='$(2)' VIEWS_SDC='$(3)' $(if $(5),VIEWS_MODE='$(5)' SDC_MODE='$(5)',SDC_MODE=func SDC_VIEW=1) \
-	VIEWS_RC_RULES='$(RC_RULES)/rules.openrcx.sky130A.$(call corner_rc,$(1)).calibre' \
+	VIEWS_ODB='$(2)' VIEWS_SDC='$(3)' VIEWS_MODE='$(5)' VIEWS_JOB='$(6)' SDC_MODE='$(5)' $(if $(filter sdc,$(6)),,SDC_VIEW=1) \
+	$(if $(filter sdc,$(6)),,$(if $(HELD_CONTROLS_$(5)),VIEWS_HELD='$(HELD_CONTROLS_$(5))')) \
+	VIEWS_SPEF='$(dir $(2))parasitics/$(1).spef' \
 	laypnr -threads $(THREADS) -exit tools/views.tcl
 
 # ROUTED DESIGN CHECK
