@@ -158,30 +158,41 @@ ifneq ($(NETLIST),$(SYNTH)/$(TOP).v)
 endif
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlists and the constraints of each mode, with Liberty and SPEF for each corner.
-# One recipe serves both revisions: $(1) database, $(2) GDS, $(3) constraints, $(4) output folder.
+# GDS, abstract, netlists and the constraints of each mode, with SPEF for each corner and Liberty
+# for each mode and corner. One recipe serves both revisions: $(1) database, $(2) GDS,
+# $(3) constraints, $(4) output folder.
 HANDOFF := $(BUILD)/handoff
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 corner_role = $(if $(filter ss_%,$(1)),slow,$(if $(filter ff_%,$(1)),fast,typical))
 corner_rc = $(if $(filter ss_%,$(1)),max,$(if $(filter ff_%,$(1)),min,nom))
+view_job = $(if $(filter $(firstword $(HANDOFF_MODES)),$(1)),extract,model)
+
+# The shift models hold scan_en and test_mode at 1. Their paths at the shift clock are reported
+# in the shift sessions' logs, for the settling time in the integration notes.
+HELD_CONTROLS_shift := scan_en test_mode
 
 # scan_out is held at 0 while scan_en is low, so the func timing model has no arc to it.
 CHECK_VIEWS = python3 scripts/check_views.py $(1) --top $(TOP) --corners $(CORNERS) --modes $(HANDOFF_MODES) \
-	--timing-mode func --held scan_out --supply-layer met5
+	--held func:scan_out --scan shift scan_in scan_out --supply-layer met5
 
+# The first mode extracts each corner, and the other modes time that corner's SPEF. Each model
+# then names the inputs that its mode holds by case analysis.
 define HANDOFF_VIEWS
 	rm -rf $(4)
 	mkdir -p $(4)
-	$(foreach corner,$(CORNERS),$(call VIEWS_RUN,$(corner),$(1),$(3),$(4)) > $(4)/views_$(corner).log 2>&1 || \
-		{ tail -20 $(4)/views_$(corner).log; false; }$(newline))
-	$(foreach mode,$(HANDOFF_MODES),$(call VIEWS_RUN,$(filter tt_%,$(CORNERS)),$(1),$(3),$(4),$(mode)) > $(4)/views_$(mode).log 2>&1 || \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+		$(call VIEWS_RUN,$(corner),$(1),$(3),$(4),$(mode),$(call view_job,$(mode))) > $(4)/views_$(mode)_$(corner).log 2>&1 || \
+		{ tail -20 $(4)/views_$(mode)_$(corner).log; false; }$(newline)))
+	$(foreach mode,$(HANDOFF_MODES),$(call VIEWS_RUN,$(filter tt_%,$(CORNERS)),$(1),$(3),$(4),$(mode),sdc) > $(4)/views_$(mode).log 2>&1 || \
 		{ tail -20 $(4)/views_$(mode).log; false; }$(newline))
+	$(foreach mode,$(HANDOFF_MODES),python3 scripts/note_held_inputs.py --mode $(mode) $(4)/$(TOP)_$(mode).sdc \
+		$(foreach corner,$(CORNERS),$(4)/$(TOP)_$(mode)_$(corner).lib)$(newline))
 	cp $(2) $(4)/$(TOP).gds
 	$(call CHECK_VIEWS,$(4))
 endef
 
-views: $(PNR)/6_final.odb $(PNR)/6_final.gds
+views: $(PNR)/6_final.odb $(PNR)/6_final.gds $(FINAL_SPEFS)
 	$(call HANDOFF_VIEWS,$(PNR)/6_final.odb,$(PNR)/6_final.gds,$(SYNTH)/$(TOP).sdc,$(HANDOFF))
 
 define newline

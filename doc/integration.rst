@@ -33,17 +33,25 @@ view                            contents
 ==============================  ================================================================
 ``.gds``                        the merged layout, with the kit's cells and the SRAM macros
 ``.lef``                        the abstract, pins on met2 and met3, supply pins on met5
-``_<corner>.lib``               one timing model for each corner (ss, tt, ff), ``func`` mode,
-                                written from constraints without port drivers
+``_func_<corner>.lib``,         one timing model for each mode and corner (ss, tt, ff), written
+``_shift_<corner>.lib``         from constraints without port drivers
 ``.v``, ``_power.v``            the final netlist with scan, without and with supplies, fill,
                                 taps and decaps
 ``_<corner>.spef``              the parasitics of each RC corner
 ``_func.sdc``, ``_shift.sdc``   the constraints of each mode, resolved
 ==============================  ================================================================
 
+The ``shift`` models carry the setup and hold arcs of ``scan_in[15:0]`` and the clock-to-output
+arcs of ``scan_out[15:0]`` at the 25 MHz shift clock. They take ``scan_en`` and ``test_mode`` as
+constants at 1, as the shift constraints hold them, so neither pin has an arc there. Each model
+names the inputs that its mode holds in its library ``comment`` and gives each of them a
+``held_value`` attribute. The chip's own shift analysis must hold both pins at 1 as well.
+
 ``scripts/check_views.py`` runs at the end of both targets and fails when a port of the netlist
 is missing from the LEF or a Liberty model, has another direction or width there, or has no
-timing arc in a model. The limits of the views are listed in ``doc/release.rst``.
+timing arc in a model of its mode. It also fails when a ``shift`` model lacks a scan arc, or when
+a held input has an arc or no ``held_value``. The limits of the views, and the reasons for the
+held constants, are in ``doc/release.rst``.
 
 The SRAM macros ship with a typical timing view only. Every slow and fast figure on a path
 through a macro is an estimate, timed with a 10% derate.
@@ -222,13 +230,19 @@ built-in test and are not on the chains.
 
 To shift, the chip holds ``scan_en`` = 1 and ``test_mode`` = 1 and clocks ``clk`` at 25 MHz.
 ``test_mode`` holds the internal reset released and the memories deselected. The block's shift
-budgets are 20 ns on ``scan_in``, ``scan_en`` and ``test_mode`` and on ``scan_out``, half the
-shift period. ``scan_out`` is 0 while ``scan_en`` is low. Loading every chain takes 1,438 cycles
+budgets are 20 ns on ``scan_in`` and on ``scan_out``, half the shift period. ``scan_out`` is 0 while ``scan_en`` is low. Loading every chain takes 1,438 cycles
 in the base revision and 1,441 in the ECO revision. The project's own scan test shifts through
 every chain of the final netlist (2,900 cycles in R12, 2,906 in R17). It does not simulate a
 capture cycle.
 
 In ``func`` both ``scan_en`` and ``test_mode`` must be held at 0.
+
+No timing model covers a change of ``scan_en`` or ``test_mode``. At ss the worst path from
+``scan_en`` runs 24.6 ns from the pin to the test enable of a clock gate, more than half the
+shift period, and the worst from ``test_mode`` runs 14.0 ns to the reset pin of a register (the shift
+sessions of ``make views`` report both). The chip must therefore change the two pins while ``clk``
+is stopped, with at least one shift period (40 ns) free of rising edges before and after the
+change.
 
 Truncation field
 ----------------
@@ -261,6 +275,7 @@ What the chip must provide
   6.25 ns of the period, the inverse-transform block has 4.3 ns on ``m_axis_*``, and the flags
   4.8 ns. The block was timed with a ``buf_4`` driving every input and 20 fF on every output.
 * ``rst_n`` low for at least four cycles.
-* ``scan_en`` and ``test_mode`` at 0 in ``func``, and the sixteen scan ports with 20 ns budgets in
-  ``shift``.
+* ``scan_en`` and ``test_mode`` at 0 in ``func`` and at 1 in ``shift``, changed only while ``clk``
+  is stopped for at least one shift period on either side, and the sixteen scan ports with 20 ns
+  budgets in ``shift``.
 * 0 in the truncation field for the base revision's behaviour in either revision.

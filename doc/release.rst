@@ -37,17 +37,58 @@ file                                         contents
 ``zerotree_decoder.v``                       netlist without supplies, fill, taps or decaps
 ``zerotree_decoder_power.v``                 netlist with supplies and every cell
 ``zerotree_decoder_<corner>.spef``           parasitics for ss, tt and ff
-``zerotree_decoder_<corner>.lib``            timing model for ss, tt and ff (``func`` mode)
+``zerotree_decoder_func_<corner>.lib``       timing model of the ``func`` mode for ss, tt and ff
+``zerotree_decoder_shift_<corner>.lib``      timing model of the ``shift`` mode for ss, tt and ff
 ``zerotree_decoder_func.sdc``,               constraints of each mode, resolved
 ``zerotree_decoder_shift.sdc``
 ===========================================  ===================================================
 
+Each timing model is named after its mode and corner, and so is its Liberty library
+(``zerotree_decoder_shift_ss_100C_1v60``). The cell is ``zerotree_decoder`` in every model, so an
+analysis loads one model for each mode and corner. Both modes are written by the same recipe, from
+the same database and SPEF, with the constraints of their own mode.
+
 ``scripts/check_views.py`` runs at the end of both targets. It checks that every port of the
 netlists is in the LEF and in each Liberty model with its direction and width, that each model
-has a timing arc for every data port, and that the files are complete. In R17 it passed on both
-revisions (17 ports, 167 bits, 132 timed data bits). Its test (``make -C tests/checks views``)
-fails it on twelve broken view sets, a dropped pin among them. The views are built, not kept in
-the repository.
+has a timing arc for every data port of its mode, and that the files are complete. In every
+``shift`` model it checks that each ``scan_in[i]`` has a setup and a hold arc to ``clk`` and that
+each ``scan_out[i]`` has an arc from ``clk``. An input that a mode holds by case analysis must have
+no arc in that mode's models and must carry the held value. In R17, before the ``shift`` models
+were added, it passed on both revisions (17 ports, 167 bits, 132 timed data bits). With them it
+passes on both revisions' final databases with 132 data bits timed in ``func``, 164 in ``shift``
+and the 32 scan bits at every corner. Its test (``make -C tests/checks views``) fails it on
+sixteen broken view sets, among them a dropped pin, a dropped setup arc of ``scan_in[1]`` and a
+dropped clock-to-output arc of ``scan_out[0]``. The views are built, not kept in the repository.
+
+Shift models
+~~~~~~~~~~~~
+
+The ``shift`` models time the scan chains at the 25 MHz shift clock: setup and hold from
+``scan_in[15:0]`` to ``clk``, and ``clk`` to ``scan_out[15:0]``. The functional ports keep arcs
+there too, from the checks of the registers that they reach.
+
+The shift constraints hold ``scan_en`` and ``test_mode`` at 1 by case analysis, and the models
+take them as those constants. Neither pin has an arc in a ``shift`` model. Each model says so in
+its library ``comment`` and gives both pins a ``held_value`` of ``"1"`` with a comment. The
+``func`` models mark the inputs that their mode holds at 0 in the same way (``scan_en``,
+``test_mode`` and ``scan_in[15:0]``). We chose the held constants over arcs from constraints that
+leave the two pins free, for these reasons:
+
+* The models then describe the mode that sign-off times, with the same constraints.
+* In shift both pins are levels that are set before the first shift edge and kept until the last.
+  An arc on them would describe a change that the mode does not have.
+* Left free, ``test_mode`` would open the reset paths and the macro selects, and ``scan_en`` the
+  test enables of the clock gates, so a model would carry paths of neither mode. The only constraints
+  that leave them free are the flow's, which time at the 104 MHz clock with multicycle paths, and
+  the models leave path exceptions out.
+
+The change of either pin is therefore not in any model. The shift sessions report it instead,
+with the case analysis lifted, in ``views_shift_<corner>.log``. At ss the worst path from
+``scan_en`` runs 24.6 ns from the pin to the test enable of a clock gate, and the worst from
+``test_mode`` 14.0 ns to the reset pin of a register, in both revisions. With the 20 ns shift
+budget a change of ``scan_en`` misses the next edge by 6.6 ns at ss. The chip must therefore
+change the two pins while ``clk`` is stopped, with at least one shift period free of rising edges
+before and after the change (``doc/integration.rst``).
 
 The documents for the integrator are ``doc/integration.rst`` (outline, pins, straps, clock,
 reset, scan and what the chip must provide, for both revisions), ``doc/interface.rst`` (ports,
@@ -90,8 +131,8 @@ Open items and weak spots
 Known limits of the views
 -------------------------
 
-* The Liberty models time the ``func`` mode only. Scan ports have no arcs, so there is no timing
-  model for ``shift``.
+* The ``shift`` models hold ``scan_en`` and ``test_mode`` at 1, so they do not time a change of
+  either pin. No model times a capture cycle.
 * Path exceptions are left out of the models. The two-cycle paths from the truncation register
   to the ``m_axis_tdata`` pins of the ECO revision are therefore modelled as single-cycle arcs,
   which is pessimistic.

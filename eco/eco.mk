@@ -126,5 +126,12 @@ ci-eco-equivalence:
 # The base recipe writes them from the ECO database and the ECO revision's constraints.
 .PHONY: eco-views
 
-eco-views: $(ECO_PNR)/7_eco.odb $(ECO_PNR)/7_eco.gds
+ECO_SPEFS = $(foreach corner,$(CORNERS),$(ECO_PNR)/parasitics/$(corner).spef)
+
+$(ECO_PNR)/parasitics/%.spef: $(ECO_PNR)/7_eco.def flow/handoff/extract.tcl flow/settings.tcl
+	mkdir -p $(dir $@) $(ECO_PNR)/logs
+	$(call EXTRACT_RUN,$(abspath $<),$*,$(abspath $@)) > $(ECO_PNR)/logs/extract_$*.log 2>&1 \
+		|| { tail -20 $(ECO_PNR)/logs/extract_$*.log; rm -f $@; false; }
+
+eco-views: $(ECO_PNR)/7_eco.odb $(ECO_PNR)/7_eco.gds $(ECO_SPEFS)
 	$(call HANDOFF_VIEWS,$(ECO_PNR)/7_eco.odb,$(ECO_PNR)/7_eco.gds,$(ECO)/synth/$(TOP).sdc,$(ECO)/handoff)

@@ -14,6 +14,25 @@ $(PNR)/6_final.gds: $(PNR)/6_final.odb flow/gds_merge.py
 		|| { tail -20 $(PNR)/logs/gds.log; false; }
 	@! grep -m 5 "Macro not found in LEF" $(PNR)/logs/gds.log || { rm -f $@; false; }
 
+# PARASITICS OF THE FINAL LAYOUT
+# Each corner of each revision's final layout, by the same extraction and rules as sign-off's
+# timing: $(1) DEF, $(2) corner, $(3) SPEF. The hand-off views and the clock make-up read them.
+EXTRACT_RUN = env FLOW_VIEWS=$(FLOW_VIEWS) EXTRACT_DEF='$(1)' EXTRACT_SPEF='$(3)' \
+	EXTRACT_RULES='$(RC_RULES)/rules.openrcx.sky130A.$(call corner_rc,$(2)).calibre' \
+	openroad -no_splash -exit -threads $(THREADS) flow/handoff/extract.tcl
+FINAL_SPEFS = $(foreach corner,$(CORNERS),$(PNR)/parasitics/$(corner).spef)
+
+$(PNR)/6_final.def: $(PNR)/6_final.odb
+
+$(PNR)/parasitics/%.spef: $(PNR)/6_final.def flow/handoff/extract.tcl flow/settings.tcl
+	mkdir -p $(dir $@) $(PNR)/logs
+	$(call EXTRACT_RUN,$(abspath $<),$*,$(abspath $@)) > $(PNR)/logs/extract_$*.log 2>&1 \
+		|| { tail -20 $(PNR)/logs/extract_$*.log; rm -f $@; false; }
+
+parasitics: $(FINAL_SPEFS)
+
+.PHONY: parasitics
+
 # PICTURES AND MAPS
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
@@ -38,11 +57,10 @@ layout-reports: $(PNR)/5_route.odb
 
 # CLOCK INSERTION DELAY
 # Make-up of the clock arrival at the earliest and the latest register of the final database, stage
-# by stage at ss, tt and ff. It takes the flow's own extraction unless CLOCK_SPEFS names other
-# files, and extracts tt, which the flow does not, in its own session.
-CLOCK_SPEFS ?= ss=$(abspath $(PNR)/6_final_slow.spef) ff=$(abspath $(PNR)/6_final_fast.spef)
+# by stage at ss, tt and ff, on the final layout's parasitics unless CLOCK_SPEFS names other files.
+CLOCK_SPEFS ?= $(foreach corner,$(CORNERS),$(firstword $(subst _, ,$(corner)))=$(abspath $(PNR)/parasitics/$(corner).spef))
 
-clock-breakdown: $(PNR)/6_final.odb
+clock-breakdown: $(PNR)/6_final.odb $(FINAL_SPEFS)
 	mkdir -p $(PNR)/logs
 	$(CLOCK_BREAKDOWN_RUN) > $(PNR)/logs/clock_breakdown.log 2>&1 || { tail -20 $(PNR)/logs/clock_breakdown.log; false; }
 	cat $(PNR)/clock_breakdown/clock_breakdown.txt

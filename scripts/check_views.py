@@ -284,7 +284,8 @@ def read_liberty_groups(path):
 
 
 def read_liberty(path, top):
-    """Pins of cell top as {bit: direction}, with bus widths, bits that carry arcs and constant bits."""
+    """Pins of cell top as {bit: direction}, with bus widths, the arcs of each bit as (timing type,
+    related bit) and the attributes that mark a bit constant (same_signal) or held (held_value)."""
     _, groups = read_liberty_groups(path)
     types = {name: attributes for kind, name, attributes, _ in groups if kind == "type"}
     cells = {name: children for kind, name, _, children in groups if kind == "cell"}
@@ -293,25 +294,20 @@ def read_liberty(path, top):
 
     bits = {}
     widths = {}
-    timed = set()
-    related = set()
-    constant = set()
+    arcs = {}
+    marks = {}
 
     def timings(children):
-        return [attributes for kind, _, attributes, _ in children if kind == "timing"]
+        return [(attributes.get("timing_type", "combinational"), attributes.get("related_pin", "").split())
+                for kind, _, attributes, _ in children if kind == "timing"]
 
-    def take_pin(name, attributes, children, bus_direction=None):
+    def take_pin(name, attributes, children, bus_direction=None, bus_arcs=()):
         direction = attributes.get("direction", bus_direction)
         if direction is None:
             raise Unreadable(f"{path}: pin {name} has no direction")
         bits[name] = direction
-        arcs = timings(children)
-        if arcs:
-            timed.add(name)
-        for arc in arcs:
-            related.update(arc.get("related_pin", "").split())
-        if re.fullmatch(r"[01]", attributes.get("same_signal", "")):
-            constant.add(name)
+        arcs[name] = list(bus_arcs) + timings(children)
+        marks[name] = {key: attributes[key] for key in ("same_signal", "held_value") if key in attributes}
 
     for kind, name, attributes, children in cells[top]:
         if kind == "pin":
@@ -326,31 +322,33 @@ def read_liberty(path, top):
                 raise Unreadable(f"{path}: type of bus {name} gives {bus_type['bit_width']} bits from {high} to {low}")
             widths[name] = (high, low)
             bus_arcs = timings(children)
-            for arc in bus_arcs:
-                related.update(arc.get("related_pin", "").split())
             members = [child for child in children if child[0] == "pin"]
             for _, bit, bit_attributes, bit_children in members:
-                take_pin(bit, bit_attributes, bit_children, attributes.get("direction"))
-                if bus_arcs:
-                    timed.add(bit)
+                take_pin(bit, bit_attributes, bit_children, attributes.get("direction"), bus_arcs)
             if not members:
                 for bit in bit_names(name, (high, low)):
-                    bits[bit] = attributes.get("direction")
-                    if bus_arcs:
-                        timed.add(bit)
+                    take_pin(bit, attributes, [], bus_arcs=bus_arcs)
     if not bits:
         raise Unreadable(f"{path}: cell {top} has no pins")
+
     # A related pin that names a bus stands for each of its bits.
-    related = {bit for name in related for bit in (bit_names(name, widths[name]) if widths.get(name) else [name])}
-    return bits, widths, timed | related, constant
+    def expand(names):
+        return [bit for name in names for bit in (bit_names(name, widths[name]) if widths.get(name) else [name])]
+
+    arcs = {bit: [(kind, related) for kind, names in pin_arcs for related in expand(names) or [None]]
+            for bit, pin_arcs in arcs.items()}
+    return bits, widths, arcs, marks
 
 
 # CONSTRAINTS
+CASE_VALUES = {"0": "0", "zero": "0", "1": "1", "one": "1"}
+
+
 def read_sdc_ports(path):
-    """Clock ports and ports held by case analysis."""
+    """Clock ports, and the ports held by case analysis with their values."""
     text = open(path).read().replace("\\\n", " ")
     clocks = set()
-    held = set()
+    held = {}
     for line in text.splitlines():
         words = line.split()
         if not words:
@@ -359,8 +357,8 @@ def read_sdc_ports(path):
         ports |= set(re.findall(r"get_ports\s+([^\s{}\[\]]+)\]", line))
         if words[0] == "create_clock":
             clocks |= ports
-        elif words[0] == "set_case_analysis":
-            held |= ports
+        elif words[0] == "set_case_analysis" and len(words) > 1 and words[1] in CASE_VALUES:
+            held.update({port: CASE_VALUES[words[1]] for port in ports})
     if not clocks:
         raise Unreadable(f"{path}: no create_clock on a port")
     return clocks, held
@@ -436,17 +434,27 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--timing-mode", required=True, help="mode of the Liberty timing models")
-    parser.add_argument("--held", nargs="*", default=[], help="outputs that the timing mode holds constant")
+    parser.add_argument("--held", nargs="*", default=[], metavar="MODE:PORT",
+                        help="outputs that a mode holds constant")
+    parser.add_argument("--scan", nargs=3, metavar=("MODE", "IN", "OUT"),
+                        help="shift mode and its scan input and output ports")
     parser.add_argument("--supply-layer", help="layer of the supply pins")
     args = parser.parse_args()
 
-    if args.timing_mode not in args.modes:
-        raise SystemExit(f"timing mode {args.timing_mode} is not among the modes {args.modes}")
+    held_outputs = {mode: set() for mode in args.modes}
+    for entry in args.held:
+        mode, _, port = entry.partition(":")
+        if mode not in held_outputs or not port:
+            raise SystemExit(f"--held {entry}: give MODE:PORT with a mode among {args.modes}")
+        held_outputs[mode].add(port)
+    if args.scan and args.scan[0] not in args.modes:
+        raise SystemExit(f"scan mode {args.scan[0]} is not among the modes {args.modes}")
     top = args.top
     folder = args.folder
+    models = {(mode, corner): f"{top}_{mode}_{corner}.lib" for mode in args.modes for corner in args.corners}
     files = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}_power.v"]
-    files += [f"{top}_{corner}.{kind}" for corner in args.corners for kind in ("lib", "spef")]
+    files += [f"{top}_{corner}.spef" for corner in args.corners]
+    files += list(models.values())
     files += [f"{top}_{mode}.sdc" for mode in args.modes]
     missing = [name for name in files if not os.path.isfile(os.path.join(folder, name))]
     if missing:
@@ -463,7 +471,7 @@ def main():
         structures = check_gds(path[f"{top}.gds"], top)
         for corner in args.corners:
             check_spef(path[f"{top}_{corner}.spef"], top)
-        liberty = {corner: read_liberty(path[f"{top}_{corner}.lib"], top) for corner in args.corners}
+        liberty = {key: read_liberty(path[name], top) for key, name in models.items()}
     except (Unreadable, ValueError, KeyError, IndexError, UnicodeDecodeError) as error:
         print(f"FAIL views {folder}: {error}")
         return 1
@@ -501,25 +509,72 @@ def main():
         faults.append(f"{top}.lef: no obstructions")
 
     # TIMING MODELS
-    # Data ports are every port but the clocks, the inputs that the timing mode holds by case
-    # analysis and the outputs named as held. Each needs an arc in every model.
-    clocks, held = constraints[args.timing_mode]
-    unknown = sorted((clocks | held) - set(netlist))
-    if unknown:
-        faults.append(f"{top}_{args.timing_mode}.sdc: ports {unknown} are not in the netlist")
-    held_outputs = {bit for port in args.held for bit in (bit_names(port, widths[port]) if port in widths else [port])}
-    unknown = sorted(held_outputs - set(netlist))
-    if unknown:
-        faults.append(f"held ports {unknown} are not in the netlist")
-    data = sorted(set(netlist) - clocks - held - held_outputs)
-    for corner, (bits, lib_widths, timed, constant) in liberty.items():
-        name = f"{top}_{corner}.lib"
-        compare_ports(name, netlist, widths, bits, lib_widths, faults)
-        for bit in data:
-            if bit in bits and bit not in timed:
-                faults.append(f"{name}: no timing arc for data port {bit}")
-        for bit in sorted(held_outputs & set(bits) - constant - timed):
-            faults.append(f"{name}: held port {bit} is neither constant nor timed")
+    # Data ports are every port but the clocks, the inputs that the mode holds by case analysis and
+    # the outputs named as held. Each needs an arc in every model of the mode. A held input must
+    # have no arc, and its held_value must give the constraints' value.
+    def bits_of(ports):
+        return {bit for port in ports for bit in (bit_names(port, widths[port]) if port in widths else [port])}
+
+    timed_bits = {}
+    for mode in args.modes:
+        clocks, held = constraints[mode]
+        unknown = sorted((clocks | set(held)) - set(netlist))
+        if unknown:
+            faults.append(f"{top}_{mode}.sdc: ports {unknown} are not in the netlist")
+        outputs = bits_of(held_outputs[mode])
+        unknown = sorted(outputs - set(netlist))
+        if unknown:
+            faults.append(f"held ports {unknown} of {mode} are not in the netlist")
+        data = sorted(set(netlist) - clocks - set(held) - outputs)
+        timed_bits[mode] = len(data)
+        for corner in args.corners:
+            name = models[mode, corner]
+            bits, lib_widths, arcs, marks = liberty[mode, corner]
+            compare_ports(name, netlist, widths, bits, lib_widths, faults)
+            timed = {bit for bit, pin_arcs in arcs.items() if pin_arcs}
+            timed |= {related for pin_arcs in arcs.values() for _, related in pin_arcs}
+            for bit in data:
+                if bit in bits and bit not in timed:
+                    faults.append(f"{name}: no timing arc for data port {bit}")
+            for bit in sorted(outputs & set(bits) - timed):
+                if not re.fullmatch(r"[01]", marks[bit].get("same_signal", "")):
+                    faults.append(f"{name}: held port {bit} is neither constant nor timed")
+            for bit, value in sorted(held.items()):
+                if bit not in bits:
+                    continue
+                if arcs[bit]:
+                    faults.append(f"{name}: held input {bit} has timing arcs")
+                if "held_value" not in marks[bit]:
+                    faults.append(f"{name}: held input {bit} has no held_value")
+                elif marks[bit]["held_value"] != value:
+                    faults.append(f"{name}: held input {bit} has held_value {marks[bit]['held_value']}, "
+                                  f"the constraints hold it at {value}")
+
+    # SCAN ARCS
+    # In the shift models every scan input needs a setup and a hold arc to a clock, and every scan
+    # output an arc from a clock edge.
+    scan_bits = 0
+    if args.scan:
+        mode, scan_in, scan_out = args.scan
+        clocks = constraints[mode][0]
+        for port in (scan_in, scan_out):
+            if port not in widths:
+                faults.append(f"scan port {port} is not in the netlist")
+        inputs = bit_names(scan_in, widths[scan_in]) if scan_in in widths else []
+        outputs = bit_names(scan_out, widths[scan_out]) if scan_out in widths else []
+        scan_bits = len(inputs) + len(outputs)
+        clock_names = ", ".join(sorted(clocks))
+        needs = [(bit, f"scan input {bit} has no {kind} arc to {clock_names}", types) for bit in inputs
+                 for kind, types in (("setup", ("setup_rising", "setup_falling")),
+                                     ("hold", ("hold_rising", "hold_falling")))]
+        needs += [(bit, f"scan output {bit} has no clock-to-output arc from {clock_names}",
+                   ("rising_edge", "falling_edge")) for bit in outputs]
+        for corner in args.corners:
+            name = models[mode, corner]
+            bits, _, arcs, _ = liberty[mode, corner]
+            for bit, fault, types in needs:
+                if bit in bits and not any(arc in types and related in clocks for arc, related in arcs[bit]):
+                    faults.append(f"{name}: {fault}")
 
     for fault in faults:
         print(f"FAIL {fault}")
@@ -527,8 +582,10 @@ def main():
     if faults:
         print(f"FAIL views {folder}: {len(faults)} {'fault' if len(faults) == 1 else 'faults'}")
         return 1
+    counts = ", ".join(f"{timed_bits[mode]} data bits timed in {mode}" for mode in args.modes)
+    scan = f", {scan_bits} scan bits with their arcs in {args.scan[0]}" if args.scan else ""
     print(f"PASS views {folder}: {ports} ports ({len(netlist)} bits) agree in netlists, LEF and "
-          f"{len(liberty)} Liberty models, {len(data)} data bits timed, {len(supplies)} supplies, "
+          f"{len(liberty)} Liberty models, {counts}{scan}, {len(supplies)} supplies, "
           f"{structures} GDS structures")
     return 0
 

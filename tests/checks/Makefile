@@ -33,7 +33,7 @@ placed-gaps:
 # with the line in its .expected file.
 VIEW_CASES = $(WORK)/views
 CHECK_VIEWS = cd $(ROOT) && $(PYTHON) scripts/check_views.py --top tiny --corners ss_100C_1v60 ff_n40C_1v95 \
-	--modes func shift --timing-mode func --held scan_out --supply-layer met5
+	--modes func shift --held func:scan_out --scan shift scan_in scan_out --supply-layer met5
 
 views:
 	@$(PYTHON) $(ROOT)/tests/cases/views/make_views.py $(VIEW_CASES)
