@@ -83,7 +83,11 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_cluster_size 24
 set cts_cluster_diameter 60
-set cts_buffer_distance 350          ;# um; a gated branch 640 um long reached 1.57 ns of slew (R09)
+# Repeaters 350 um apart (R11) made the trunk seven or eight deep. 1000 um of met3 or met4 costs a
+# clkbuf_16 a few ps of wire delay, and copied gates now drive the long gated branches that broke
+# the slew limit in R09.
+set cts_buffer_distance 1000         ;# um
+set cts_rule full                    ;# non-default rule on every level above the registers
 set macro_clock_buffer sky130_fd_sc_hd__clkbuf_8
 
 # ROUTING
