@@ -52,7 +52,7 @@ include tools/tools.mk
 -include tools/pnr.mk tools/dft.mk
 -include eco/eco.mk
 
-.PHONY: all synth macro-views views route-check floorplan place cts route final gds early equivalence bench test signoff release \
+.PHONY: all synth macro-views views compare-views route-check floorplan place cts route final gds early equivalence bench test signoff release \
 	scan-test reset-test \
 	validate ci FORCE
 .DELETE_ON_ERROR:
@@ -195,6 +195,11 @@ endef
 views: $(PNR)/6_final.odb $(PNR)/6_final.gds $(FINAL_SPEFS)
 	$(call HANDOFF_VIEWS,$(PNR)/6_final.odb,$(PNR)/6_final.gds,$(SYNTH)/$(TOP).sdc,$(HANDOFF))
 
+# The models' port figures against sign-off's timing of the same layout, from a whole sign-off run.
+compare-views:
+	python3 scripts/compare_views.py $(HANDOFF) $(SIGNOFF_OUT)/full --top $(TOP) --corners $(CORNERS) \
+		--work $(BUILD)/compare_views --jobs $(THREADS)
+
 define newline
 
 
@@ -215,6 +220,7 @@ signoff: $(PNR)/6_final.gds $(VIEWS)/done
 	$(MAKE) test scan-test reset-test route-check equivalence layout-reports pictures views clock-breakdown
 	$(MAKE) ci-floorplan-check ci-check-faults ci-power-sources
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/full
+	$(MAKE) compare-views
 	$(MAKE) eco-signoff
 
 # RELEASE

@@ -108,6 +108,8 @@ ECO_SIGNOFF_RUN = signoff run signoff/$(TOP)_eco.toml -j $(THREADS) -D build=$(B
 eco-signoff: $(ECO_PNR)/7_eco.gds $(ECO)/design.json $(ECO)/synth/$(TOP).v $(VIEWS)/done
 	$(MAKE) eco-route-check eco-equivalence eco-scan-test eco-reset-test eco-views
 	$(ECO_SIGNOFF_RUN) --out $(SIGNOFF_OUT)/eco
+	python3 scripts/compare_views.py $(ECO)/handoff $(SIGNOFF_OUT)/eco --top $(TOP) --corners $(CORNERS) \
+		--work $(ECO)/compare_views --jobs $(THREADS)
 
 # CI OF THE ECO
 # CI runs the ECO bench on the patched RTL. The ECO stage and its proofs add about 17 minutes,
