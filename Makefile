@@ -23,6 +23,7 @@ KIT := $(PDK_ROOT)/sky130A/libs.ref
 LIB_SLOW := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_FAST := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -162,7 +163,6 @@ endif
 # for each mode and corner. One recipe serves both revisions: $(1) database, $(2) GDS,
 # $(3) constraints, $(4) output folder.
 HANDOFF := $(BUILD)/handoff
-CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 corner_role = $(if $(filter ss_%,$(1)),slow,$(if $(filter ff_%,$(1)),fast,typical))
 corner_rc = $(if $(filter ss_%,$(1)),max,$(if $(filter ff_%,$(1)),min,nom))
