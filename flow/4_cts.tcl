@@ -80,13 +80,10 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 # The clk pin sits in the south gap nearest the middle, so the root buffer stands there.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# Gates may be copied next to their loads, so that a lane gate no longer roots a tree across the
-# whole lane. Every clock net above the registers gets the wide, spaced rule, which keeps the
-# coupling off the long trunk wires.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -balance_levels -clone_clock_gates -apply_ndr $cts_rule
+  -balance_levels
 report_cts -out_file $results/4_cts_tree.txt
 
 # Register leaves below a clock net: nets reached from it through buffers alone.
@@ -173,11 +170,46 @@ read_constraints
 set_propagated_clock [all_clocks]
 wire_values
 
+# STREAM INPUT REGISTERS
+# Port budgets count from the mean arrival, so a port register's offset from the mean moves its
+# port's slack one for one. The shallower tree put the stream input registers up to 0.1 ns earlier
+# against the mean than release 1.0 did, and their setup slack at ss was 0.07 ns there. Each leaf
+# net that clocks stream input registers short of 1.0's offset gets one buffer ahead of them.
+estimate_parasitics -placement
+set register_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match *sdlclkp* [get_property [$pin instance] ref_name]]} {
+    lappend register_pins $pin
+  }
+}
+set sum 0.0
+foreach pin $register_pins {
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+}
+set mean [expr {$sum / [llength $register_pins]}]
+set leaf_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[string match {u_input_skid.*} [$inst getName]] && [$inst findITerm CLK] != "NULL"} {
+    set pin [get_pins "[$inst getName]/CLK"]
+    if {[get_property $pin arrival_max_rise] - $mean < $stream_in_offset} {
+      dict lappend leaf_pins [[[$inst findITerm CLK] getNet] getName] $pin
+    }
+  }
+}
+dict for {net pins} $leaf_pins {
+  insert_buffer -buffer_cell $stream_in_buffer -load_pins $pins -buffer_name stream_clock_delay \
+    -net_name stream_clock_delay
+}
+detailed_placement
+puts "clock: [dict size $leaf_pins] delay buffers ahead of stream input registers, mean [format %.3f $mean] ns"
+
 # TIMING REPAIR
+# The repairs here and after global routing keep the routed repair's margin, which could not win it
+# back on crowded wires, on the enables of the lane gates among others.
 estimate_parasitics -placement
 repair_clock_nets
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
