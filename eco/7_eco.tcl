@@ -299,6 +299,16 @@ foreach net [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
+
+# LIMITS ON GLOBAL WIRES
+# The truncation bits cross the die from the parser to every patch. Their nets are cut and buffered
+# on global routes, as in the base's route stage, so that the routed repair starts within the
+# limits. Left to it, its first round kept five pins over them and was undone.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length 1000
+detailed_placement
+global_route -end_incremental
 detailed_route -output_drc $results/7_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
   -droute_end_iter $drt_iterations -verbose 1
 write_stage 7_eco_routed
