@@ -74,7 +74,7 @@ set place_density 0.62
 set place_max_density 0.80           ;# cap on the routability mode's local density
 set place_padding 1
 set hold_margin 0.10
-set setup_margin 0.10                 ;# setup repairs from the tree on, for sign-off's own extraction
+set setup_margin 0.15                 ;# setup repairs from the tree on, for sign-off's own timing
 set slew_margin 20
 set cap_margin 20
 
