@@ -137,3 +137,43 @@ $(ECO_PNR)/parasitics/%.spef: $(ECO_PNR)/7_eco.def flow/handoff/extract.tcl flow
 
 eco-views: $(ECO_PNR)/7_eco.odb $(ECO_PNR)/7_eco.gds $(ECO_SPEFS)
 	$(call HANDOFF_VIEWS,$(ECO_PNR)/7_eco.odb,$(ECO_PNR)/7_eco.gds,$(ECO)/synth/$(TOP).sdc,$(ECO)/handoff)
+
+# SURVIVING MUTANT
+# Sign-off's mutation check of the ECO revision leaves one survivor, lane_idle of lane 1 without
+# its reset. The patched RTL and a copy of it with that mutation are each proved equal to the ECO
+# synthesis at every port, from any start state through the bench's reset of four cycles, with
+# scan_en and test_mode held at 0 as in the bench. Two passes show that no port can tell the
+# mutant from the patched RTL. MUTANT=ready_q takes the reset off the register behind
+# s_axis_tready instead, which the second proof must find.
+MUTANT ?= lane_idle
+MUTANT_lane_idle := rtl/ztd_lane.sv --register lane_idle --where 'LANE == 1'
+MUTANT_ready_q := rtl/ztd_input_skid.sv --register ready_q
+MUTANT_FILE = $(word 1,$(MUTANT_$(MUTANT)))
+MUTANT_COPY = $(MUTANT_DIR)/source/$(notdir $(MUTANT_FILE))
+MUTANT_DIR = $(shell mkdir -p $(ECO) && cd $(ECO) && pwd -P)/mutant_$(MUTANT)
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
+
+define MUTANT_INPUTS
+mkdir -p $(1)/in
+python3 scripts/drop_ports.py $(ECO)/synth/$(TOP).v $(1)/in/synth.v --top $(TOP) scan_out
+cp -r $(ECO)/synth/hints $(1)/in/hints
+cp $(LIB_SLOW) $(1)/in/cells.lib
+cp $(word 1,$(MACRO_LIBS)) $(1)/in/coef.lib
+cp $(word 2,$(MACRO_LIBS)) $(1)/in/list.lib
+cp $(EQ_JOB_MUTANT) $(1)/job.yaml
+$(call EQ_REF_IN,$(1)/in,$(2)) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; false; }
+endef
+
+.PHONY: eco-mutant-proof
+
+eco-mutant-proof: $(ECO)/synth/$(TOP).v $(VIEWS)/done
+	@test -n "$(MUTANT_FILE)" || { echo "no mutant named $(MUTANT)"; false; }
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)/source
+	python3 scripts/lost_reset.py $(ECO_SRC)/$(MUTANT_FILE) $(MUTANT_COPY) $(wordlist 2,9,$(MUTANT_$(MUTANT)))
+	$(call MUTANT_INPUTS,$(MUTANT_DIR)/patched,$(ECO_RTL))
+	$(call MUTANT_INPUTS,$(MUTANT_DIR)/mutant,$(patsubst $(ECO_SRC)/$(MUTANT_FILE),$(MUTANT_COPY),$(ECO_RTL)))
+	@echo "patched RTL against the ECO synthesis, after the reset"
+	$(call EQ_RUN_IN,$(MUTANT_DIR)/patched,job.yaml)
+	@echo "mutant $(MUTANT) against the ECO synthesis, after the reset"
+	$(call EQ_RUN_IN,$(MUTANT_DIR)/mutant,job.yaml)

@@ -22,6 +22,12 @@ EQ_JOB_LAYOUT = tools/eqcheck_layout.yaml
 # The ECO layout keeps the base's clock gates, which the ECO synthesis numbers anew, so that proof
 # takes the gates as enables rather than pairing them by name.
 EQ_JOB_ECO_LAYOUT = tools/eqcheck_eco_layout.yaml
+# A mutant proof compares the reference of a copy of the patched RTL ($(2), written to the
+# folder $(1)) with the ECO synthesis, from any start state through the reset of four cycles.
+EQ_REF_IN = gatesyn ref --top $(TOP) -G LANES=$(LANES) --lib $(LIB_SLOW) $(addprefix --lib ,$(MACRO_LIBS)) \
+	--remove-port scan_out --findings $(1)/golden.findings -o $(1)/golden.v $(2)
+EQ_RUN_IN = cd $(1) && eqcheck --config $(2)
+EQ_JOB_MUTANT = tools/eqcheck_survivor.yaml
 NETLIST_RUN = env NETLIST_ODB='$<' NETLIST_OUT='$@' NETLIST_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)' \
 	laypnr -threads $(THREADS) -no_splash -exit tools/write_netlist.tcl
 
