@@ -244,8 +244,10 @@ for {set coefficient 0} {$coefficient < 4} {incr coefficient} {
     set driver [lindex $drivers 0]
     set buffer [$driver getInst]
     set master [[$buffer getMaster] getName]
-    if {![regexp {^sky130_fd_sc_hd__(clk)?buf_\d+$} $master]} {
-      error "m_axis_tdata\[$index\] is driven by $master, a buffer was expected"
+    # The hold repair may have put a delay cell between the port buffer and the pin. The patch then
+    # goes in front of the delay cell, which keeps the hold margin behind it.
+    if {![regexp {^sky130_fd_sc_hd__((clk)?buf_\d+|dlygate\w+|dlymetal\w+)$} $master]} {
+      error "m_axis_tdata\[$index\] is driven by $master, a buffer or delay cell was expected"
     }
     set rebuilt [new_net "eco_rebuilt$port"]
     dict set inputs "pin_data\[$port\]" [pin_net $buffer A]
@@ -314,6 +316,7 @@ detailed_route -output_drc $results/7_eco_drc.rpt -bottom_routing_layer met1 -to
 write_stage 7_eco_routed
 
 # ROUTED REPAIR
+set eco_stage 1
 # The truncation bits run across the die and leave the flop with far too much load, so the limits
 # and timing are repaired on extracted wires, as in the final stage of the base.
 router_step routed_repair
