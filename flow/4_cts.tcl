@@ -203,6 +203,90 @@ dict for {net pins} $leaf_pins {
 detailed_placement
 puts "clock: [dict size $leaf_pins] delay buffers ahead of stream input registers, mean [format %.3f $mean] ns"
 
+# LANE RESET INTO THE LANE GATE
+# The lane gate stays open while its lane is in reset, so its enable reads the lane reset, which
+# leaves the region's stage flop late in the tree and reached the gate, early in the tree, at the
+# end of a branch of the reset's buffer tree. The enable's pin there gets a buffer of its own from
+# the root of the lane reset, which the repairs then take as a short net of its own (R19: the path
+# met by 0.014 ns at sign-off and missed by 0.14 ns in the ECO stage).
+proc buffer_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return [[$inst findITerm A] getNet]
+}
+
+proc behind_buffers {net root} {
+  while {$net ne ""} {
+    if {$net eq $root} {
+      return 1
+    }
+    set net [buffer_driver $net]
+  }
+  return 0
+}
+
+set reset_feed_buffer sky130_fd_sc_hd__buf_8
+set reset_feeds 0
+foreach gate $outer_gates {
+  regexp {^(.*)\.u_lane\.u_clock_gate\.u_gate$} [$gate getName] -> lane
+  set stage [$block findInst "$lane.u_reset_stage.stage_q\$_DFF_PP0_"]
+  if {$stage eq "NULL"} {
+    error "no reset stage flop for [$gate getName]"
+  }
+  set root ""
+  foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {__or2_} [[$inst getMaster] getName]]} {
+      set root [[$inst findITerm X] getNet]
+    }
+  }
+  if {$root eq ""} {
+    error "no reset root after [$stage getName]"
+  }
+  set found ""
+  set front [list [$gate findITerm GATE]]
+  for {set level 0} {$level < 6 && $found eq ""} {incr level} {
+    set next {}
+    foreach pin $front {
+      set net [$pin getNet]
+      if {$net ne $root && [behind_buffers $net $root]} {
+        set found $pin
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next $input
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  if {$found eq ""} {
+    puts "clock: the enable of [$gate getName] reads its lane reset directly"
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $reset_feed_buffer] "${lane}_reset_feed"]
+  set net [odb::dbNet_create $block "${lane}_reset_feed_net"]
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm X] connect $net
+  $found disconnect
+  $found connect $net
+  $buffer setLocation {*}[[[$root getFirstOutput] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  incr reset_feeds
+}
+detailed_placement
+puts "clock: $reset_feeds lane gate enables fed from the root of their lane reset"
+
 # TIMING REPAIR
 # The repairs here and after global routing keep the routed repair's margin, which could not win it
 # back on crowded wires, on the enables of the lane gates among others.
