@@ -84,7 +84,6 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -balance_levels
-report_cts -out_file $results/4_cts_tree.txt
 
 # Register leaves below a clock net: nets reached from it through buffers alone.
 proc register_leaves {root} {
@@ -170,130 +169,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 wire_values
 
-# STREAM INPUT REGISTERS
-# Port budgets count from the mean arrival, so a port register's offset from the mean moves its
-# port's slack one for one. The shallower tree put the stream input registers up to 0.1 ns earlier
-# against the mean than release 1.0 did, and their setup slack at ss was 0.07 ns there. Each leaf
-# net that clocks stream input registers short of 1.0's offset gets one buffer ahead of them.
-estimate_parasitics -placement
-set register_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {![string match *sdlclkp* [get_property [$pin instance] ref_name]]} {
-    lappend register_pins $pin
-  }
-}
-set sum 0.0
-foreach pin $register_pins {
-  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-}
-set mean [expr {$sum / [llength $register_pins]}]
-set leaf_pins [dict create]
-foreach inst [$block getInsts] {
-  if {[string match {u_input_skid.*} [$inst getName]] && [$inst findITerm CLK] != "NULL"} {
-    set pin [get_pins "[$inst getName]/CLK"]
-    if {[get_property $pin arrival_max_rise] - $mean < $stream_in_offset} {
-      dict lappend leaf_pins [[[$inst findITerm CLK] getNet] getName] $pin
-    }
-  }
-}
-dict for {net pins} $leaf_pins {
-  insert_buffer -buffer_cell $stream_in_buffer -load_pins $pins -buffer_name stream_clock_delay \
-    -net_name stream_clock_delay
-}
-detailed_placement
-puts "clock: [dict size $leaf_pins] delay buffers ahead of stream input registers, mean [format %.3f $mean] ns"
-
-# LANE RESET INTO THE LANE GATE
-# The lane gate stays open while its lane is in reset, so its enable reads the lane reset, which
-# leaves the region's stage flop late in the tree and reached the gate, early in the tree, at the
-# end of a branch of the reset's buffer tree. The enable's pin there gets a buffer of its own from
-# the root of the lane reset, which the repairs then take as a short net of its own (R19: the path
-# met by 0.014 ns at sign-off and missed by 0.14 ns in the ECO stage).
-proc buffer_driver {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  set inst [$driver getInst]
-  if {![regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
-    return ""
-  }
-  return [[$inst findITerm A] getNet]
-}
-
-proc behind_buffers {net root} {
-  while {$net ne ""} {
-    if {$net eq $root} {
-      return 1
-    }
-    set net [buffer_driver $net]
-  }
-  return 0
-}
-
-set reset_feed_buffer sky130_fd_sc_hd__buf_8
-set reset_feeds 0
-foreach gate $outer_gates {
-  regexp {^(.*)\.u_lane\.u_clock_gate\.u_gate$} [$gate getName] -> lane
-  set stage [$block findInst "$lane.u_reset_stage.stage_q\$_DFF_PP0_"]
-  if {$stage eq "NULL"} {
-    error "no reset stage flop for [$gate getName]"
-  }
-  set root ""
-  foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {__or2_} [[$inst getMaster] getName]]} {
-      set root [[$inst findITerm X] getNet]
-    }
-  }
-  if {$root eq ""} {
-    error "no reset root after [$stage getName]"
-  }
-  set found ""
-  set front [list [$gate findITerm GATE]]
-  for {set level 0} {$level < 6 && $found eq ""} {incr level} {
-    set next {}
-    foreach pin $front {
-      set net [$pin getNet]
-      if {$net ne $root && [behind_buffers $net $root]} {
-        set found $pin
-        break
-      }
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL"} {
-        foreach input [[$driver getInst] getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            lappend next $input
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  if {$found eq ""} {
-    puts "clock: the enable of [$gate getName] reads its lane reset directly"
-    continue
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $reset_feed_buffer] "${lane}_reset_feed"]
-  set net [odb::dbNet_create $block "${lane}_reset_feed_net"]
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm X] connect $net
-  $found disconnect
-  $found connect $net
-  $buffer setLocation {*}[[[$root getFirstOutput] getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  incr reset_feeds
-}
-detailed_placement
-puts "clock: $reset_feeds lane gate enables fed from the root of their lane reset"
-
 # TIMING REPAIR
-# The repairs here and after global routing keep the routed repair's margin, which could not win it
-# back on crowded wires, on the enables of the lane gates among others.
 estimate_parasitics -placement
 repair_clock_nets
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -308,18 +188,8 @@ report_worst_slack -min
 report_checks -path_delay max -format end -group_path_count 10
 report_design_area
 
-# PORT PATHS
-# Input and output paths at both corners, and the removal of the reset stages, which move with the
-# port registers' and the reset flops' arrival against the mean.
-report_checks -from [all_inputs] -path_delay max -format end -group_path_count 5
-report_checks -from [all_inputs] -path_delay min -format end -group_path_count 5
-report_checks -to [all_outputs] -path_delay max -format end -group_path_count 5
-report_checks -to [all_outputs] -path_delay min -format end -group_path_count 5
-report_checks -to [get_pins -hierarchical */RESET_B] -path_delay min -format end -group_path_count 5
-
 # CLOCK ARRIVALS
-# One line for each clock pin, late at the slow corner and early at the fast one, for the insertion
-# and skew report. Registers that the
+# One line for each clock pin, slow corner, for the insertion and skew report. Registers that the
 # stream and coefficient ports reach, or that reach them, are marked as port registers.
 set port_registers {}
 set data_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
@@ -332,11 +202,11 @@ foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
   }
 }
 set arrivals [open $results/4_cts_clock.tsv w]
-puts $arrivals "pin\tcell\tarrival_ns\tport\tarrival_fast_ns"
+puts $arrivals "pin\tcell\tarrival_ns\tport"
 foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0] [get_pins -hierarchical */clk1]] {
   set inst [get_full_name [$pin instance]]
   set port [dict exists $port_registers $inst]
-  puts $arrivals "[get_full_name $pin]\t[get_property [$pin instance] ref_name]\t[get_property $pin arrival_max_rise]\t$port\t[get_property $pin arrival_min_rise]"
+  puts $arrivals "[get_full_name $pin]\t[get_property [$pin instance] ref_name]\t[get_property $pin arrival_max_rise]\t$port"
 }
 close $arrivals
 

@@ -12,14 +12,10 @@ write_guides $results/5_route.guide
 source [file join [file dirname [info script]] channel_usage.tcl]
 
 # REPAIR ON GLOBAL WIRES
-# Long nets are cut before detailed routing. The router's timer read 0.23 ns of slew at the far end
-# of a 1,200 ohm, 280 fF reset net where sign-off's read 0.76 ns (limit 0.75), with the same
-# parasitics, so its slew alone does not find them.
-set max_wire_length 1000              ;# um
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -74,7 +74,7 @@ set place_density 0.62
 set place_max_density 0.80           ;# cap on the routability mode's local density
 set place_padding 1
 set hold_margin 0.10
-set setup_margin 0.15                 ;# setup repairs from the tree on, for sign-off's own timing
+set setup_margin 0.10                 ;# routed repair, for sign-off's own extraction
 set slew_margin 20
 set cap_margin 20
 
@@ -83,11 +83,7 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_cluster_size 24
 set cts_cluster_diameter 60
-# Repeaters 350 um apart (R11) made the trunk seven or eight deep. 1000 um of met3 or met4 costs a
-# clkbuf_16 a few ps of wire delay, and the tree builder keeps its own slew aim on every branch.
-set cts_buffer_distance 1000         ;# um
-set stream_in_offset 0.046           ;# ns after the mean at ss, the stream input registers' in 1.0
-set stream_in_buffer sky130_fd_sc_hd__clkbuf_4
+set cts_buffer_distance 350          ;# um; a gated branch 640 um long reached 1.57 ns of slew (R09)
 set macro_clock_buffer sky130_fd_sc_hd__clkbuf_8
 
 # ROUTING

@@ -2,12 +2,8 @@
 # Sourced by flow/6_final.tcl at the top level, so the flow's settings are in view. Each round is
 # repaired on extracted wires, routed and extracted again, and undone if it makes things worse.
 # Sign-off read 0.1 ns less setup slack than the flow on the enables of the lane clock gates,
-# hence the setup margin. Without -all_gains the rounds ended 0.09 ns short of it on crowded wires,
-# and sign-off then read a lane gate's enable from its reset stage 0.025 ns short (R19).
-# The ECO stage keeps the plain rounds: -all_gains also moves the clocks of late registers, which
-# the ECO's frozen clock tree forbids, and there it lost 0.19 ns on a lane gate's enable.
-set effort [expr {[info exists ::eco_stage] ? {} : {-all_gains -rounds 5}}]
-repair_routed_timing {*}$effort -setup_margin $setup_margin -hold_margin $hold_margin \
+# hence the setup margin.
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $rc_rules_max -exact] \
   -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
   -route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $drt_iterations \
