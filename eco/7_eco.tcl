@@ -88,9 +88,9 @@ proc place_at {inst place} {
 }
 
 # TRUNCATION REGISTER
-# Four flops beside the configuration register, two on each leaf of its gated clock, and on its
-# reset. They are loaded from the same input word, bits 15 to 12, and go into the scan chain in
-# front of planes_q[0].
+# Four flops beside the configuration register, taken in turn onto whatever leaves of its gated
+# clock the tree gave it, and on its reset. They are loaded from the same input word, bits 15 to
+# 12, and go into the scan chain in front of planes_q[0].
 set config [register {u_parser.planes_q[0]}]
 set config_flops {}
 foreach field {planes_q levels_q} width {4 3} {
@@ -100,8 +100,8 @@ foreach field {planes_q levels_q} width {4 3} {
 }
 set config_place [centre $config_flops]
 set leaves [lsort -unique [lmap flop $config_flops { pin_net $flop CLK }]]
-if {[llength $leaves] < 2} {
-  error "the configuration register has [llength $leaves] clock leaf, two were expected"
+if {[llength $leaves] == 0} {
+  error "the configuration register has no clock leaf"
 }
 set reset_net [pin_net $config SET_B]
 set scan_enable [pin_net $config SCE]
@@ -114,7 +114,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
   set flop [odb::dbInst_create $block $flop_master [escaped "u_parser.truncation_q\[$bit\]\$_DFFE_PP0P_"]]
   set q [new_net [escaped "u_parser.truncation_q\[$bit\]"]]
   set data [pin_net [register "u_input_skid.main_data_q\[[expr {12 + $bit}]\]"] Q]
-  set clock_net [lindex $leaves [expr {$bit % 2}]]
+  set clock_net [lindex $leaves [expr {$bit % [llength $leaves]}]]
   foreach {pin net} [list CLK $clock_net D $data RESET_B $reset_net SCE $scan_enable SCD $scan_link Q $q] {
     [$flop findITerm $pin] connect $net
     lappend touched $net
@@ -244,8 +244,10 @@ for {set coefficient 0} {$coefficient < 4} {incr coefficient} {
     set driver [lindex $drivers 0]
     set buffer [$driver getInst]
     set master [[$buffer getMaster] getName]
-    if {![regexp {^sky130_fd_sc_hd__(clk)?buf_\d+$} $master]} {
-      error "m_axis_tdata\[$index\] is driven by $master, a buffer was expected"
+    # The hold repair may have put a delay cell between the port buffer and the pin. The patch then
+    # goes in front of the delay cell, which keeps the hold margin behind it.
+    if {![regexp {^sky130_fd_sc_hd__((clk)?buf_\d+|dlygate\w+|dlymetal\w+)$} $master]} {
+      error "m_axis_tdata\[$index\] is driven by $master, a buffer or delay cell was expected"
     }
     set rebuilt [new_net "eco_rebuilt$port"]
     dict set inputs "pin_data\[$port\]" [pin_net $buffer A]

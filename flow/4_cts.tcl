@@ -84,6 +84,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -balance_levels
+report_cts -out_file $results/4_cts_tree.txt
 
 # Register leaves below a clock net: nets reached from it through buffers alone.
 proc register_leaves {root} {
@@ -188,8 +189,18 @@ report_worst_slack -min
 report_checks -path_delay max -format end -group_path_count 10
 report_design_area
 
+# PORT PATHS
+# Input and output paths at both corners, and the removal of the reset stages, which move with the
+# port registers' and the reset flops' arrival against the mean.
+report_checks -from [all_inputs] -path_delay max -format end -group_path_count 5
+report_checks -from [all_inputs] -path_delay min -format end -group_path_count 5
+report_checks -to [all_outputs] -path_delay max -format end -group_path_count 5
+report_checks -to [all_outputs] -path_delay min -format end -group_path_count 5
+report_checks -to [get_pins -hierarchical */RESET_B] -path_delay min -format end -group_path_count 5
+
 # CLOCK ARRIVALS
-# One line for each clock pin, slow corner, for the insertion and skew report. Registers that the
+# One line for each clock pin, late at the slow corner and early at the fast one, for the insertion
+# and skew report. Registers that the
 # stream and coefficient ports reach, or that reach them, are marked as port registers.
 set port_registers {}
 set data_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
@@ -202,11 +213,11 @@ foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
   }
 }
 set arrivals [open $results/4_cts_clock.tsv w]
-puts $arrivals "pin\tcell\tarrival_ns\tport"
+puts $arrivals "pin\tcell\tarrival_ns\tport\tarrival_fast_ns"
 foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0] [get_pins -hierarchical */clk1]] {
   set inst [get_full_name [$pin instance]]
   set port [dict exists $port_registers $inst]
-  puts $arrivals "[get_full_name $pin]\t[get_property [$pin instance] ref_name]\t[get_property $pin arrival_max_rise]\t$port"
+  puts $arrivals "[get_full_name $pin]\t[get_property [$pin instance] ref_name]\t[get_property $pin arrival_max_rise]\t$port\t[get_property $pin arrival_min_rise]"
 }
 close $arrivals
 
