@@ -130,3 +130,59 @@ Findings
        revision.
      - interface document; ECO bench case ``eco_field`` (the field at 0 and at 1) in run
        ``test=truncation``, and the model's tests of T = 0 and T = 1
+
+Clock tree plan
+---------------
+
+The plan for a clock with lower insertion delay and clock power (R19) was read against release
+1.0's figures. Each hazard found there has its cover below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CT-1
+     - The stream-input slack (+0.069 ns in 1.0) moves one for one with the skid registers'
+       arrival against the mean, and a lower mean gains only about 0.1 ns of on-chip variation
+       there. R10 lost 35 input paths with the stream registers 1.1 ns early.
+     - high
+     - Each interface's port-register offset from the mean is a figure of the tree stage
+       (``flow/clock_report.py``). Stream input registers earlier than 1.0's offset get a buffer
+       ahead of them on their leaf net. Input hold at ff is reported at the tree stage.
+     - R19, every attempt: tree stage report and sign-off ``slack`` on ``s_axis`` paths at ss
+       and ff; R20 and R21 for the released layout
+   * - CT-2
+     - Hold at ff (+0.095 ns) and removal (+0.083 ns) rest on every sink sitting 18 cells down,
+       while one leaf buffer costs 0.107 ns there.
+     - high
+     - The tree stage reports the window of every register at ff, and routes only with hold and
+       removal at ff met with the hold margin of the repairs.
+     - R19: register window at ff 0.21 ns at the tree stage; sign-off hold and removal at ff
+       in R19, R20 and R21
+   * - CT-3
+     - The ECO stage stops unless the configuration register has two clock leaves, and its
+       closure rested on base margins that a new tree moves.
+     - high
+     - The new flops go in turn onto whatever leaves exist. The ECO stage and its ``frozen`` and
+       ``slack`` checks run on every attempt that is routed.
+     - R19: ECO stage on attempts 1 and 2 (it found the data pin and lane gate misses); R20 and
+       R21
+   * - CT-4
+     - The ``record`` check holds the main figures within 2% of ``runs/signoff.csv``, and a
+       release run cannot record, while the targets move those figures.
+     - high
+     - A whole ``--record`` run of both configurations on a clean build of a candidate commit,
+       then the record commit, which changes no layout, is the release commit.
+     - R20 (record) and R21 (release from a clean clone of the release commit)
+   * - CT-5
+     - The 1.0 commit no longer passes the lock check.
+     - medium
+     - If 1.1 misses a target that 1.0 met, the fallback is 1.0.1: the newest commit with the
+       review work and 1.0's clock stage and settings.
+     - R21: release 1.1 meets every target of the specification that 1.0 met
+

@@ -53,6 +53,14 @@ timing arc in a model of its mode. It also fails when a ``shift`` model lacks a 
 a held input has an arc or no ``held_value``. The limits of the views, and the reasons for the
 held constants, are in ``doc/release.rst``.
 
+The timing models leave out the constraints' 5% on-chip variation. Their setup arcs carry it,
+since the block's own clock path is inside them, but their clock-to-output arcs are the nominal
+delays, 4.7% below sign-off's at every corner (0.14 to 0.41 ns on the ports compared in R18).
+The chip's analysis must therefore apply a 5% late derate to the block's cell delays
+(``set_timing_derate -late -cell_delay 1.05`` on the instance) and none to its setup arcs.
+``make compare-views`` sets one port of each interface against sign-off's timing of the same
+layout after each sign-off run. The SPEF files come from the same extraction as sign-off's.
+
 The SRAM macros ship with a typical timing view only. Every slow and fast figure on a path
 through a macro is an estimate, timed with a 10% derate.
 
