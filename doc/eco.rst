@@ -93,7 +93,8 @@ The stage ``eco/7_eco.tcl`` reads the routed base database and makes these edits
 register or pin name:
 
 * Four scan flops ``u_parser.truncation_q[3:0]`` are created beside the configuration register,
-  two on each leaf of its gated clock, on its reset and its scan enable, with their data from
+  taken in turn onto the leaves of its gated clock (two in this layout, two flops each), on its
+  reset and its scan enable, with their data from
   ``u_input_skid.main_data_q[15:12]``. They join the scan chain in front of ``planes_q[0]``.
 * Each lane gets one copy of the synthesized module ``eco/cells/ztd_eco_write_keep.sv`` (41
   cells), between the refinement unit's write register and the D pins of its two

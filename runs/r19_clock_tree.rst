@@ -106,3 +106,64 @@ reads the lane reset, whose stage flop stands 5.9 ns into the tree at the east e
 The reset reached the enable at the end of a branch of the reset's buffer tree, through fifteen
 buffers. The ECO stage added a limit buffer on that branch and lost 0.25 ns there. The tree stage
 now gives each lane gate's enable pin a buffer of its own from the root of the lane reset.
+With that change (``aae4763``) the base layout met setup at every corner in sign-off's ``slack``
+check, but ``electrical`` failed on the slew at one macro clock pin
+(``g_lane[3].u_lane.u_banks.g_bank[1].u_bank.u_macro/clk1``, 0.777 ns against 0.75), and the ECO
+stage ended at -1.056 ns on the two-cycle paths from the truncation register to the data pins.
+Cutting the long truncation nets at 1000 um on global routes had strung them into chains of over
+twenty small buffers (11 ns from the register to the patches).
+
+Figures
+-------
+
+Sign-off's figures on the routed base layouts, from the partial runs named above:
+
+==================================  =============  =============  =============  =============
+figure                              release 1.0    attempt 1      attempt 2      attempt 2
+                                    (R17)          (``d4744f4``)  (``2de6b34``)  (``24bef2c``)
+==================================  =============  =============  =============  =============
+mean register clock arrival, ss     6.512 ns       4.928 ns       5.611 ns       5.909 ns
+tt / ff                             3.586 / 2.365  2.736 / 1.812  3.108 / 2.035  3.272 / 2.132
+clock network power                 38.1 mW        48.1 mW        36.0 mW        36.1 mW
+workload power                      231.1 mW       241.3 mW       228.9 mW       229.1 mW
+setup at ss                         +0.069 ns      -0.023 ns      +0.049 ns      +0.014 ns
+hold at ff                          +0.095 ns      +0.040 ns      +0.086 ns      +0.030 ns
+electrical                          pass           pass           1 pin over     pass
+ECO stage, flow WNS                 +0.120 ns      -0.424 ns      -0.335 ns      -0.141 ns
+==================================  =============  =============  =============  =============
+
+The later layout of attempt 2 reads 0.3 ns later than the first: the routed repair's rounds for
+any gain also move the clocks of late registers, and its skew rose from 0.94 to 1.04 ns.
+
+Global routing at the list-bank mouths, usage against capacity on met2 / met4 (tiles over
+capacity), before and after:
+
+===========  ===================  ===================
+mouth        release 1.0          attempt 2 (2de6b34)
+===========  ===================  ===================
+1            120% (798) / 108%    125% (798) / 109%
+             (735)                (788)
+2            92% (17) / 72% (9)   92% (13) / 72% (6)
+3            114% (740) / 105%    110% (726) / 104%
+             (417)                (300)
+4            99% (72) / 83% (3)   99% (100) / 86% (4)
+===========  ===================  ===================
+
+Outcome
+-------
+
+Neither attempt reached 4.5 ns. The builder's gate copies reach 4.93 ns at the cost of 10 mW,
+over the power target, and without them its trees stay 11 to 15 cells deep (5.6 ns at best).
+Attempt 2 met the power targets and lowered the mean by 0.6 to 0.9 ns, but each of its layouts
+missed one check of the specification in one revision, and each mend moved the next miss. A
+third attempt was not started, for want of time before the release run. The release is therefore
+1.0.1: release 1.0's clock stage and settings (``3fd830d``), whose base layout rebuilds to R17's
+final DEF (``e6c1b69c...``), with the review work of R18. What would be tried next:
+
+* hold the tie-cell and lane-reset fixes of attempt 2, which are independent of the tree, and
+  cut only the truncation nets of the ECO with strong repeaters rather than by wire length;
+* keep the routed repair's plain rounds, which left the register clocks where the tree put them;
+* buffer the macro clock pins from a stronger driver where the shallower tree leaves their feed
+  nets long.
+
+Attempt 2's stage scripts are not in the release. Its commits (``2de6b34`` to ``aae4763``) hold them.
