@@ -11,11 +11,14 @@ differ only in the truncation field of the configuration word.
 ========  =====================================  ==================================  ================
 revision  layout                                 sign-off                            state
 ========  =====================================  ==================================  ================
-base      ``make gds`` at commit ``ed8cf40``     R17 (``runs/r17_release.rst``)      signed off
-ECO       ``make eco-gds`` at commit             R17 (``runs/r17_release.rst``)      signed off
-          ``ed8cf40``, ``eco/7_eco.tcl`` on
+base      ``make gds`` at commit ``406ac1f``     R20 (``runs/r20_release.rst``)      signed off
+ECO       ``make eco-gds`` at commit             R20 (``runs/r20_release.rst``)      signed off
+          ``406ac1f``, ``eco/7_eco.tcl`` on
           the routed base database
 ========  =====================================  ==================================  ================
+
+Release 1.0.1 (commit ``406ac1f``) has the layouts of release 1.0 (``ed8cf40``, R17), whose
+final DEF files it rebuilds byte for byte, so the chip holds the same LEF and GDS.
 
 Figures below come from the run that the text names. Pin positions and straps were read from a
 rebuilt final DEF that is byte-identical to R12's (sha256 ``e6c1b69c...``). The ECO leaves all of them unchanged, which
@@ -208,10 +211,14 @@ delay adds about 0.08 ns at ss on each path, and the rest is cell delay. What se
 * Clock gates. Each register below a gate passes two integrated clock gates (``sdlclkp``), the
   lane's gate and the gate that synthesis infers for its register group, about 0.35 ns each at
   ss. Each gate roots a tree of its own, which adds the repeaters between and below the gates.
-* Wire RC. The wires count mostly through the load they put on each repeater. With the flow's
-  own extraction (the target's default parasitics) the register mean reads 6.298, 3.422 and
-  2.255 ns, 0.214, 0.164 and 0.110 ns below sign-off, because that extraction gives about 10%
-  less capacitance on the clock nets. The sign-off parasitics are the ones the budgets use.
+* Wire RC. The wires count mostly through the load they put on each repeater. The make-up reads
+  the final SPEF files, which come from the same extraction as sign-off's, so its mean equals
+  sign-off's. The router's own extraction read the mean 0.21 ns low at ss, from the way it
+  spreads the same capacitance over the nets rather than from less of it (R18).
+* Depth. A shallower tree was tried (R19). Repeaters up to 1000 um apart took the mean to
+  5.6 ns at ss, and copies of the register-group gates beside their registers to 4.9 ns, but
+  the copies cost 10 mW of clock power, and neither layout signed off in both revisions in time
+  for this release.
 * The first 0.200 ns at ss is the wire from the ``clk`` pin to the root buffer, timed with the
   ``buf_4`` that the constraints put at the pin. The chip's own driver replaces it.
 

@@ -1,16 +1,46 @@
-Release 1.0
-===========
+Release 1.0.1
+=============
 
-Release 1.0 hands the zerotree decoder to chip integration in two revisions, built from one
-commit: the base revision and the quick-look truncation ECO revision. Both are signed off. The
-release commit is ``ed8cf40``, and the release run R17 (``runs/r17_release.rst``) built both
-revisions from a clean clone of it, with the build folder empty. CI passed on that commit.
+Release 1.0.1 hands the zerotree decoder to chip integration in two revisions, built from one
+commit: the base revision and the quick-look truncation ECO revision. The release commit is
+``406ac1f``, and the release run R20 (``runs/r20_release.rst``) built both revisions from a clean
+clone of it, with the build folder empty. Both layouts are those of release 1.0 (commit
+``ed8cf40``, R17): the final DEF files are byte for byte the same. What changed is around them.
+
+Changes since 1.0
+-----------------
+
+==========================================================  ================================
+change                                                      commits
+==========================================================  ================================
+the lock's copies of the limits, the testbench and the      ``15f2c35``
+bench's case files
+the top-level test on the project's simulator, and every    ``7b051a8``, ``72c1c47``
+bench run failing on the simulator's exit status
+``shift`` timing models at ss, tt and ff, and their check   ``be7c049``, ``aa2e486``
+SPEF files of the views and the clock make-up from the      ``be7c049``, ``aa2e486``,
+same extraction as sign-off's                               ``36db859``
+``make compare-views``: the models' port figures against    ``0b72e51``
+sign-off's
+``make eco-mutant-proof`` for the surviving mutant           ``b310fd1``, later
+(undecided)
+ECO stage: new flops on whatever leaves the configuration   ``3fd830d``
+register has, a patch in front of a hold delay cell at a
+pin
+tree stage reports: port paths, fast-corner arrivals,        ``3fd830d``
+stream input offset
+==========================================================  ================================
+
+The clock network was redesigned for a lower insertion delay (R19). Neither attempt reached the
+4.5 ns goal, and neither signed off in both revisions in the time before this release, so the
+release keeps 1.0's clock stage and settings (``doc/integration.rst`` gives its insertion delay).
+The records of the attempts and what limits them are in ``runs/r19_clock_tree.rst``.
 
 Revisions
 ---------
 
 ========  ==============================================  ==============  ===================
-revision  built by                                        verdict (R17)   release bars (R17)
+revision  built by                                        verdict (R20)   release bars (R20)
 ========  ==============================================  ==============  ===================
 base      ``make gds`` (``build/pnr/6_final.*``)           SIGNOFF PASS    SIGNOFF PASS
 ECO       ``make eco-gds``, the stage ``eco/7_eco.tcl``   SIGNOFF PASS    SIGNOFF PASS
@@ -97,36 +127,48 @@ packets, flags) and ``doc/eco.rst`` (the change, how it is applied, proved and s
 Figures
 -------
 
-==============================  ============================  ============================
-figure                          base (R17)                    ECO (R17)
-==============================  ============================  ============================
-setup at ss, ``func``           +0.069 ns                     +0.073 ns
-setup at tt / ff                +1.444 / +1.995 ns            +1.447 / +1.997 ns
-hold / removal, worst corner    +0.095 / +0.083 ns            +0.094 / +0.083 ns
-IR drop, VGND / VPWR            1.446% / 1.282%               1.446% / 1.282%
-power on the workload           231.1 mW                      231.2 mW
-cells (logic, sign-off count)   82,939                        83,768
-coverage, lines / branches      98.3% / 98.7%                 98.8% / 99.0%
-mutants                         30 of 30, 20 of 20            29 of 30, 20 of 20
-DRC, LVS, antenna               0 markers, pass, 0 nets       0 markers, pass, 0 nets
-base cells moved or resized     n/a                           0 of at most 300
-==============================  ============================  ============================
+The layouts of 1.0.1 are those of 1.0, so sign-off gives the same figures in R20 as in R17. The
+clock figures are sign-off's mean register clock arrival and its clock network power.
+
+==============================  ===========================  ===========================
+figure                          base, 1.0 (R17) and 1.0.1    ECO, 1.0 (R17) and 1.0.1
+                                (R20)                        (R20)
+==============================  ===========================  ===========================
+setup at ss, ``func``           +0.069 ns                    +0.073 ns
+setup at tt / ff                +1.444 / +1.995 ns           +1.447 / +1.997 ns
+hold / removal, worst corner    +0.095 / +0.083 ns           +0.094 / +0.083 ns
+mean clock arrival ss/tt/ff     6.512 / 3.586 / 2.365 ns     6.520 / 3.590 / 2.367 ns
+clock network power             38.1 mW                      38.1 mW
+IR drop, VGND / VPWR            1.446% / 1.282%              1.446% / 1.282%
+power on the workload           231.1 mW                     231.2 mW
+cells (logic, sign-off count)   82,939                       83,768
+coverage, lines / branches      98.3% / 98.7%                98.8% / 99.0%
+mutants                         30 of 30, 20 of 20           29 of 30, 20 of 20
+DRC, LVS, antenna               0 markers, pass, 0 nets      0 markers, pass, 0 nets
+base cells moved or resized     n/a                          0 of at most 300
+==============================  ===========================  ===========================
 
 Open items and weak spots
 -------------------------
 
 ``signoff/pending`` is empty for both revisions.
 
+* The clock's mean insertion delay stays 6.51 ns at ss (3.59 tt, 2.37 ff). The goal of 4.5 ns
+  was not reached: the best layout that met the power targets read 5.61 ns and missed one check,
+  and the tree builder's gate copies that reach 4.93 ns cost 10 mW of clock power (R19).
 * Setup at ss has 0.069 ns in hand in the base revision and 0.073 ns in the ECO revision, on the
   stream inputs into the input skid buffer.
 * The mouths between the list banks stay over the global router's capacity on met2 and met4 (up
   to 120%), which the detailed router closes.
 * The open antenna check of the final stage stands in for the router's own, which passed a net
   that OpenROAD reads over the ratio (``tools/README.rst``).
-* In the ECO revision one drawn mutant survives, a lost reset of lane 1's ``lane_idle``, which
-  no port can see by our reasoning (R16). No test catches it.
-* The limits file calls ``cells = 160000`` a ceiling, while the ``size`` check reads it as the
-  planned count and allows 240,000. Both netlists meet either reading.
+* In the ECO revision one drawn mutant survives, a lost reset of lane 1's ``lane_idle``. The
+  proof that no port sees it (``make eco-mutant-proof``) ended without an answer after 40
+  minutes, twice, while the same job finds a visible mutant (R18). No test catches it.
+* In simulator runs from a random start state, assertions in ``ztd_lane_coefgen.sv``,
+  ``ztd_lane_walker.sv`` and ``ztd_lane_banks.sv`` fire at 5 ns, before the reset acts, and the
+  simulator then exits 1 on five of the twelve ECO bench runs (R18). The bench itself starts
+  from a known state and passes. The assertions are not yet qualified by the reset.
 
 Known limits of the views
 -------------------------
@@ -138,7 +180,9 @@ Known limits of the views
   which is pessimistic.
 * The models carry no power data. SRAM timing is typical only, so slow and fast figures through
   a macro are derated estimates.
-* The SPEF files are the flow's own extraction. Sign-off's extraction reads about 10% more
-  capacitance on the clock nets, and the clock figures in ``doc/integration.rst`` use sign-off's.
+* The models' clock-to-output arcs leave out the constraints' 5% late derate, which their setup
+  arcs carry: they read 0.14 to 0.41 ns below sign-off on the ports compared (R18). The chip's
+  analysis must apply the derate to the block (``doc/integration.rst``). The SPEF files come from
+  the same extraction as sign-off's.
 * The SDC files are resolved for each mode. Their port delays use a reference register picked at
   tt, while sign-off picks one for each corner.
