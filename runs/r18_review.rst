@@ -107,9 +107,61 @@ session the outputs agreed within 9 ps. The integration notes now say that the c
 apply the same 5% late derate to the block's arcs. The script fails on a missing model, a
 missing corner, a missing port or an unread report, and was seen to fail on each of these.
 
+The ECO revision's surviving mutant
+-----------------------------------
+
+Sign-off's mutation check of the ECO revision catches 29 of 30 drawn mutants. The survivor is a
+lost reset of ``lane_idle`` in lane 1: in the reference of the patched RTL the register is an
+``$adff`` cleared by ``g_lane[1].rst_lane_n``, and in the mutant an ``$dff``.
+``scripts/lost_reset.py`` writes a copy of ``ztd_lane.sv`` in which ``lane_idle`` has no reset
+where ``LANE == 1``. The reference of that copy differs from the patched one in this cell alone.
+
+``make eco-mutant-proof`` proves the references of the patched RTL and of the mutant each
+against the ECO synthesis with the project's equivalence tool, from any start state through the
+four-cycle reset of the specification and any inputs after, with ``scan_en`` and ``test_mode``
+held at 0 as in the bench (settings in ``tools/README.rst``). The synthesis stands between the
+two references because the tool refuses a reference as the candidate. ``MUTANT=ready_q`` takes
+the reset off the skid buffer's ``ready_q``, which drives ``s_axis_tready``, as a mutant that the
+job must find. Both ran on 4 threads in a build of the ECO sources of this commit's RTL:
+
+=========================  ==============  ================  ========  ============
+mutant                     proof           verdict           exit      wall time
+=========================  ==============  ================  ========  ============
+``lane_idle``, lane 1      patched RTL     EQUIVALENT        0         43 s
+``lane_idle``, lane 1      mutant          INCONCLUSIVE      2         2,401 s
+``ready_q``, skid buffer   patched RTL     EQUIVALENT        0         36 s
+``ready_q``, skid buffer   mutant          NOT-EQUIVALENT    1         142 s
+=========================  ==============  ================  ========  ============
+
+An earlier run of the ``lane_idle`` proof also ended at its budget (2,393 s, exit 2). The tool's
+last words on the survivor::
+
+    diagnosis: no trace: runs made paired registers differ, but no port showed it; 13588
+    registers of the golden stayed unknown
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share
+    at 2398 s; no-proof no relation between the registers was found
+
+and on the visible mutant::
+
+    Found difference for PO: s_axis_tready (index 0)
+    Verdict: NOT-EQUIVALENT (exit 1)
+
+The proof did not decide, so the survivor stays listed as in R16. The relation that would prove
+it is not a pairing of registers: the two ``lane_idle`` registers of lane 1 differ from each reset
+until the first edge after it, and the proof needs the fact that lane 0's ``lane_idle`` is 0
+whenever they differ. The tool searches for equal, constant or complementary registers, so a
+longer budget is not expected to help. The twelve runs of the ECO bench in the simulator from a
+random start gave the same logs for the mutant and the patched RTL.
+
+Those random-start runs showed something else: the assertions in ``ztd_lane_coefgen.sv``,
+``ztd_lane_walker.sv`` and ``ztd_lane_banks.sv`` fire at 5 ns, before the reset acts, with the
+patched RTL as with the mutant, and the simulator then exits 1 on five of the twelve runs
+although each prints ``BENCH PASS``. The bench itself starts from a known state and passes. This
+is listed as a weak spot and was not looked into further.
+
 Commits
 -------
 
 ``15f2c35`` (lock copy), ``7b051a8`` and ``72c1c47`` (top-level test, bench exit status),
 ``be7c049`` and ``aa2e486`` (shift models, SPEF from OpenROAD's extraction), ``0b72e51``
-(``make compare-views``).
+(``make compare-views``), ``b310fd1`` and ``9764267`` (mutant proof).
