@@ -22,6 +22,9 @@ EQ_JOB_LAYOUT = tools/eqcheck_layout.yaml
 # The ECO layout keeps the base's clock gates, which the ECO synthesis numbers anew, so that proof
 # takes the gates as enables rather than pairing them by name.
 EQ_JOB_ECO_LAYOUT = tools/eqcheck_eco_layout.yaml
+# The metal revision's registers whose next state changes: the base and patched syntheses paired
+# register by register, expected to end NOT-EQUIVALENT with the list of differing points.
+EQ_JOB_METAL_DIFF = tools/eqcheck_metal_diff.yaml
 # A mutant proof compares the reference of a copy of the patched RTL ($(2), written to the
 # folder $(1)) with the ECO synthesis, from any start state through the reset of four cycles.
 EQ_REF_IN = gatesyn ref --top $(TOP) -G LANES=$(LANES) --lib $(LIB_SLOW) $(addprefix --lib ,$(MACRO_LIBS)) \
