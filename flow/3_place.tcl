@@ -33,6 +33,9 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2
 global_placement -timing_driven -routability_driven -density $place_density {*}$padding \
   -routability_max_density $place_max_density
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
@@ -58,6 +61,7 @@ repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+spare_reach
 
 # REPORTS
 estimate_parasitics -placement

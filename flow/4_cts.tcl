@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 proc clock_gate_loads {gate} {
   set loads {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![string match spare_* [[$iterm getInst] getName]]} {
       lappend loads [$iterm getInst]
     }
   }
@@ -157,8 +157,22 @@ foreach gate $outer_gates {
 }
 
 # A repeater left with no load goes, and one left with a single repeater to drive is bridged, since
-# it then only delays the rest of the tree.
+# it then only delays the rest of the tree. A bridge that leaves any load of the net above it slower
+# than top_bridge_max_slew on the estimates is undone. Unchecked, one drew a clkbuf_8 out to two
+# repeaters 1.7 mm apart, 1.05 ns at sign-off.
+proc worst_load_slew {net} {
+  estimate_parasitics -placement
+  set slew 0.0
+  foreach iterm [clock_loads $net] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
+set_propagated_clock [all_clocks]
 set dropped 0
+set kept 0
 while {[llength $emptied] > 0} {
   set net [$block findNet [lindex $emptied 0]]
   set emptied [lrange $emptied 1 end]
@@ -176,6 +190,12 @@ while {[llength $emptied] > 0} {
     set load [lindex $loads 0]
     $load disconnect
     $load connect $input
+    if {[worst_load_slew $input] > $top_bridge_max_slew} {
+      $load disconnect
+      $load connect $net
+      incr kept
+      continue
+    }
   } elseif {[llength $loads] > 0} {
     continue
   }
@@ -185,7 +205,7 @@ while {[llength $emptied] > 0} {
   incr dropped
 }
 detailed_placement
-puts "clock: $feeds lane gates fed from the root buffer, $dropped tree repeaters removed or bridged"
+puts "clock: $feeds lane gates fed from the root buffer, $dropped tree repeaters removed or bridged, $kept kept for slew"
 
 # Register leaves below a clock net: nets reached from it through buffers alone.
 proc register_leaves {root} {
@@ -206,7 +226,7 @@ proc register_leaves {root} {
             lappend front [$output getNet]
           }
         }
-      } elseif {[$master findMTerm SCD] != "NULL"} {
+      } elseif {[$master findMTerm SCD] != "NULL" && ![string match spare_* [[$iterm getInst] getName]]} {
         set registers 1
       }
     }
@@ -285,7 +305,7 @@ proc clock_sinks {net} {
       lappend sinks {*}[clock_sinks [[$inst findITerm X] getNet]]
     } elseif {[$inst findITerm GCLK] ne "NULL"} {
       lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [$inst getName]]} {
       lappend sinks $inst
     }
   }
@@ -305,6 +325,7 @@ foreach gate $outer_gates {
   lappend lane_registers {*}[clock_sinks [[$gate findITerm GCLK] getNet]]
 }
 set bridged 0
+set kept_links [dict create]
 for {set round 0} {$round < $top_bridge_rounds} {incr round} {
   estimate_parasitics -placement
   set lane_mean [mean_arrival $lane_registers]
@@ -345,6 +366,9 @@ for {set round 0} {$round < $top_bridge_rounds} {incr round} {
   set best ""
   set best_late 0
   foreach link $links {
+    if {[dict exists $kept_links [$link getName]]} {
+      continue
+    }
     set late 0
     foreach sink [clock_sinks [[$link findITerm X] getNet]] {
       if {[get_property [get_pins "[$sink getName]/CLK"] arrival_max_rise] > $lane_mean} {
@@ -359,11 +383,20 @@ for {set round 0} {$round < $top_bridge_rounds} {incr round} {
   if {$best eq ""} {
     break
   }
+  # As above, a bridge that leaves the net above it too slow is undone.
   set input [[$best findITerm A] getNet]
   set output [[$best findITerm X] getNet]
   set load [lindex [clock_loads $output] 0]
   $load disconnect
   $load connect $input
+  set slew [worst_load_slew $input]
+  if {$slew > $top_bridge_max_slew} {
+    $load disconnect
+    $load connect $output
+    dict set kept_links [$best getName] 1
+    puts [format "clock: link %s kept, bridged it would leave %.3f ns of slew" [$best getName] $slew]
+    continue
+  }
   odb::dbInst_destroy $best
   odb::dbNet_destroy $output
   incr bridged
@@ -489,6 +522,17 @@ foreach gate $outer_gates {
 }
 detailed_placement
 puts "clock: $reset_feeds lane gate enables fed from the root of their lane reset"
+
+# SPARE FLOPS
+# Hung on the tree, the spare flops are held like the other spares from here on.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend spare_flops [$inst getName]
+  }
+}
+set_dont_touch [get_cells $spare_flops]
+puts "clock: [llength $spare_flops] spare flops held"
 
 # TIMING REPAIR
 # The repairs here and after global routing keep the routed repair's margin, which could not win it

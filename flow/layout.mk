@@ -76,3 +76,49 @@ clock-breakdown: $(PNR)/6_final.odb $(FINAL_SPEFS)
 	cat $(PNR)/clock_breakdown/clock_breakdown.txt
 
 .PHONY: clock-breakdown
+
+# COST OF THE SPARE CELLS
+# The tree stage is run again on the same placement without the spares, and both results are
+# weighed at tt with the activity of a sign-off run (SPARE_ACTIVITY, its activity/activity.tcl).
+SPARE_COST := $(PNR)/spare_cost
+SPARE_POWER_RUN = STAGE_ODB=$(abspath $(1)) STAGE_DEF=$(abspath $(1:.odb=.def)) \
+		$(call PNR_RUN,flow/reports/stage_def.tcl,$(2:.log=_def.log)) && \
+	env SPARE_DEF=$(abspath $(1:.odb=.def)) SPARE_ACTIVITY=$(abspath $(SPARE_ACTIVITY)) FLOW_VIEWS=$(FLOW_VIEWS) \
+	FLOW_SDC=$(FLOW_SDC) openroad -no_splash -exit flow/reports/spare_power.tcl > $(2) 2>&1 || { tail -20 $(2); false; }
+
+spare-cost: $(PNR)/4_cts.odb
+	@test -f "$(SPARE_ACTIVITY)" || { echo "spare cost: SPARE_ACTIVITY must name the activity.tcl of a sign-off run"; false; }
+	rm -rf $(SPARE_COST)
+	mkdir -p $(SPARE_COST)/logs
+	FLOW_RESULTS=$(abspath $(SPARE_COST)) SPARE_PLACE=$(abspath $(PNR)/3_place.odb) \
+		$(call PNR_RUN,flow/reports/spare_strip.tcl,$(SPARE_COST)/logs/spare_strip.log)
+	FLOW_RESULTS=$(abspath $(SPARE_COST)) $(call PNR_RUN,flow/4_cts.tcl,$(SPARE_COST)/logs/4_cts.log)
+	cp $(PNR)/4_cts.odb $(SPARE_COST)/4_cts_with.odb
+	$(call SPARE_POWER_RUN,$(SPARE_COST)/4_cts_with.odb,$(SPARE_COST)/logs/power_with.log)
+	$(call SPARE_POWER_RUN,$(SPARE_COST)/4_cts.odb,$(SPARE_COST)/logs/power_without.log)
+	@grep -h "^spare power:" $(SPARE_COST)/logs/power_with.log | sed 's/^/with spares:    /' > $(SPARE_COST)/spare_cost.txt
+	@grep -h "^spare power:" $(SPARE_COST)/logs/power_without.log | sed 's/^/without spares: /' >> $(SPARE_COST)/spare_cost.txt
+	@test `wc -l < $(SPARE_COST)/spare_cost.txt` -eq 2 || { echo "spare cost: a power run printed no figures"; false; }
+	cat $(SPARE_COST)/spare_cost.txt
+
+.PHONY: spare-cost
+
+# SPARE PIN ACCESS
+# Every spare pin of the routed base is routed to in a scratch session (flow/reports/spare_access.tcl).
+# SPARE_ACCESS_PLANT names a spare to cover with a met1 blockage, which must fail the check.
+SPARE_ACCESS_RUN = ACCESS_BASE=$(abspath $(PNR)/6_final.odb) ACCESS_OUT=$(abspath $(1)) FLOW_RESULTS=$(abspath $(1)) \
+	$(if $(2),ACCESS_PLANT='$(2)') $(call PNR_RUN,flow/reports/spare_access.tcl,$(1)/spare_access.log)
+
+spare-access: $(PNR)/6_final.odb
+	rm -rf $(PNR)/spare_access
+	mkdir -p $(PNR)/spare_access
+	$(call SPARE_ACCESS_RUN,$(PNR)/spare_access)
+	cat $(PNR)/spare_access/spare_access.txt
+
+spare-access-planted: $(PNR)/6_final.odb
+	rm -rf $(PNR)/spare_access_planted
+	mkdir -p $(PNR)/spare_access_planted
+	! $(call SPARE_ACCESS_RUN,$(PNR)/spare_access_planted,spare_west_0_0_nand2)
+	grep "^spare access:" $(PNR)/spare_access_planted/spare_access.log
+
+.PHONY: spare-access spare-access-planted

@@ -22,7 +22,13 @@ foreach master $macro_masters {
 # The flow times both modes at once with the test controls free. Sign-off holds them constant
 # in each mode, so their setup paths exist only here. Left in, they reach the clock gates'
 # enables late and set the worst slack, and the repairs give up before the real paths.
+# Once the tree is built the constraints pick the register nearest the mean clock arrival as they
+# are read, so the wires are estimated first. Read without them, a lane fed over a long wire looked
+# early and a register 1 ns from the mean was picked (R21).
 proc read_constraints {} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+  }
   read_sdc $::env(FLOW_SDC)
   set_false_path -setup -from [get_ports $::constant_test_ports]
 }
@@ -31,11 +37,11 @@ proc load_stage {name {tree_built 0}} {
   read_db $::results/$name.odb
   set_placement_padding -masters $::padded_masters -left 1 -right 1
   set ::clock_tree_built $tree_built
+  wire_values
   read_constraints
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
-  wire_values
 }
 
 # Estimates follow the extraction rules of the slow corner, and the cuts take the kit's
