@@ -52,6 +52,7 @@ FLOW_SHARED = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(wild
 include tools/tools.mk
 -include tools/pnr.mk tools/dft.mk
 -include eco/eco.mk
+-include eco/metal.mk
 
 .PHONY: all synth macro-views views compare-views route-check floorplan place cts route final gds early equivalence bench test signoff release \
 	scan-test reset-test random-start-test \
@@ -209,6 +210,7 @@ endef
 validate:
 	$(SIGNOFF_VALIDATE) signoff/$(TOP).toml
 	$(SIGNOFF_VALIDATE) signoff/$(TOP)_eco.toml
+	$(SIGNOFF_VALIDATE) signoff/$(TOP)_metal.toml
 
 early: $(PNR)/3_place.def $(VIEWS)/done
 	$(SIGNOFF_RUN) --early $(PNR)/3_place.def --out $(SIGNOFF_OUT)/early
@@ -222,14 +224,16 @@ signoff: $(PNR)/6_final.gds $(VIEWS)/done
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/full
 	$(MAKE) compare-views
 	$(MAKE) eco-signoff
+	$(MAKE) metal-signoff
 
 # RELEASE
 # The release bars for both revisions, on what make signoff built and judged. A release run
 # compares its figures with runs/signoff.csv and cannot record them, so the record comes from an
 # earlier whole run.
-release: $(PNR)/6_final.gds $(ECO_PNR)/7_eco.gds
+release: $(PNR)/6_final.gds $(ECO_PNR)/7_eco.gds $(METAL_PNR)/8_metal.gds
 	$(SIGNOFF_RUN) --release --out $(SIGNOFF_OUT)/release
 	$(ECO_SIGNOFF_RUN) --release --out $(SIGNOFF_OUT)/eco_release
+	$(METAL_SIGNOFF_RUN) --release --out $(SIGNOFF_OUT)/metal_release
 
 # SCAN AND RESET
 # Shift through every chain of the last stage netlist, and a four-state reset check of the RTL and
@@ -288,7 +292,7 @@ test: bench random-start-test
 # CI
 # Each step runs even when an earlier one failed, so the summary shows every result.
 CI_STEPS := validate model checks signoff-function flow equivalence early floorplan-check check-faults \
-	power-sources eco-function
+	power-sources eco-function metal-function
 
 ci:
 	@rm -f $(BUILD)/ci_summary.txt; passed=0; failed=0; \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import filecmp
 import os
 import re
 import shutil
@@ -9,6 +10,10 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CASES = os.path.join(ROOT, "tests", "cases", "checks")
 FIXTURES = os.path.join(ROOT, "tests", "fixtures", "checks")
+WORK = os.path.join(ROOT, "build", "tests", "checks")
+METAL = os.path.join(CASES, "metal")
+METAL_WORK = os.path.join(WORK, "metal")
+METAL_LAYERS = "met1,met2,met3,met4,via,via2,via3,mcon"
 TIME_LIMIT = 60
 
 
@@ -41,9 +46,31 @@ def pins(name):
     return os.path.join(CASES, "antenna", name)
 
 
+def def_compare(new, expect="metal.nets"):
+    return [sys.executable, os.path.join(ROOT, "flow", "metal", "def_compare.py"), os.path.join(METAL, "base.def"),
+            os.path.join(METAL, new), "--expect", os.path.join(METAL, expect)]
+
+
+def def_splice(routed, nets="metal.nets"):
+    return [sys.executable, os.path.join(ROOT, "flow", "metal", "def_splice.py"), os.path.join(METAL, "base.def"),
+            os.path.join(METAL, routed), os.path.join(METAL, nets), "--out", os.path.join(METAL_WORK, "spliced.def")]
+
+
+def gds_xor(new):
+    return [sys.executable, os.path.join(ROOT, "flow", "metal", "gds_xor.py"), os.path.join(METAL_WORK, "base.gds"),
+            os.path.join(METAL_WORK, new), "--allowed", METAL_LAYERS,
+            "--report", os.path.join(METAL_WORK, new.replace(".gds", ".tsv"))]
+
+
+# The splice must write the metal revision's DEF exactly.
+SPLICED = (r"^def splice: 2 nets replaced, 1 added, 0 dropped, 1 vias added",
+           os.path.join(METAL_WORK, "spliced.def"), os.path.join(METAL, "metal.def"))
+
+
 # TESTS
 # Each test names its good run and its bad run. A good run must pass and print a line that matches
-# its pattern, or exactly the content of its .pins file. A bad run must fail and print a line that
+# its pattern, or exactly the content of its .pins file, and where a pattern comes with two files,
+# the first that the run writes must equal the second. A bad run must fail and print a line that
 # matches its pattern, so that it fails for the planted fault and not for another reason.
 
 TESTS = [
@@ -100,6 +127,24 @@ TESTS = [
      (antenna("no_pin.rpt"), r"^error: violation outside a net and pin in ")),
     ("antenna/missing_report", (antenna("empty.rpt"), pins("empty.pins")),
      (antenna("absent.rpt"), r"^error: no antenna report ")),
+
+    ("metal/compare_rerouted", (def_compare("metal.def"), r"^PASS def compare of "),
+     (def_compare("rerouted.def"), r"^FAIL nets: 8 in .*, 4 differ, 1 of them not listed")),
+    ("metal/compare_moved", (def_compare("metal.def"), r"^PASS components: 7 in "),
+     (def_compare("moved.def"), r"^  placement u_inv_in PLACED \( 6440 13600 \) N to PLACED \( 6900 13600 \) N$")),
+    ("metal/compare_listed_equal", (def_compare("metal.def"), r"^PASS nets: 8 in .*, 3 differ, 0 of them not listed"),
+     (def_compare("metal.def", "held.nets"), r"^FAIL nets: .*, 1 listed nets equal$")),
+    ("metal/splice_moved", (def_splice("scratch.def"), SPLICED),
+     (def_splice("scratch_moved.def"), r"^def splice: u_inv_out is .* \( 20240 13600 \) N in the base, "
+                                       r".* \( 20700 13600 \) N in the routed DEF$")),
+    ("metal/splice_unknown_net", (def_splice("scratch.def"), SPLICED),
+     (def_splice("scratch.def", "neither.nets"), r"^def splice: net n9 is in neither DEF$")),
+    ("metal/splice_held_net", (def_splice("scratch.def"), SPLICED),
+     (def_splice("scratch.def", "held.nets"), r"^def splice: net n1 is held as special wiring")),
+    ("metal/xor_li1", (gds_xor("met2.gds"), r"^PASS gds xor of 7 layers: 1 differ, 0 of them not allowed"),
+     (gds_xor("li1.gds"), r"^FAIL li1\.drawing 67/20: 1 shapes, 0\.034 um2")),
+    ("metal/xor_label", (gds_xor("met2.gds"), r"^DIFF met2\.drawing 69/20: 1 shapes, 0\.112 um2"),
+     (gds_xor("label.gds"), r"^FAIL li1\.label 67/5: 0 shapes, 0\.000 um2, 1 labels")),
 ]
 
 # Bad inputs that a check is known to pass. Each must fail for its test to pass.
@@ -123,6 +168,11 @@ def matches(pattern, output):
 
 
 def judge_good(command, expected):
+    produced = reference = None
+    if isinstance(expected, tuple):
+        expected, produced, reference = expected
+        if os.path.exists(produced):
+            os.remove(produced)
     code, output = run(command)
     if code is None:
         return f"good run did not run ({output})"
@@ -134,6 +184,8 @@ def judge_good(command, expected):
                 return f"good run printed {output.splitlines()}, not {os.path.basename(expected)}"
     elif not matches(expected, output):
         return f"good run printed no line like /{expected}/"
+    if produced and not (os.path.exists(produced) and filecmp.cmp(produced, reference, shallow=False)):
+        return f"good run wrote no {os.path.basename(produced)} equal to {os.path.basename(reference)}"
     return None
 
 
@@ -152,6 +204,12 @@ def main():
     parser = argparse.ArgumentParser(description="run each check on its good and its bad inputs")
     parser.add_argument("--gaps", action="store_true", help="run the bad inputs that a check is known to pass")
     args = parser.parse_args()
+
+    # The GDS of the XOR tests are written here and not kept in the repository.
+    os.makedirs(METAL_WORK, exist_ok=True)
+    code, output = run([sys.executable, os.path.join(METAL, "make_gds.py"), METAL_WORK])
+    if code != 0:
+        print(f"metal GDS not written: {output.strip()}")
 
     failed = 0
     if args.gaps:
