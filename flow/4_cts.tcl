@@ -412,7 +412,7 @@ puts "clock: $bridged links bridged ahead of registers outside the lanes"
 estimate_parasitics -placement
 set register_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
-  if {![string match *sdlclkp* [get_property [$pin instance] ref_name]]} {
+  if {![string match *sdlclkp* [get_property [$pin instance] ref_name]] && ![string match spare_* [get_full_name $pin]]} {
     lappend register_pins $pin
   }
 }
@@ -524,15 +524,97 @@ detailed_placement
 puts "clock: $reset_feeds lane gate enables fed from the root of their lane reset"
 
 # SPARE FLOPS
-# Hung on the tree, the spare flops are held like the other spares from here on.
-set spare_flops {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-    lappend spare_flops [$inst getName]
+# Each spare flop hangs on the leaf of the lane clock, or of the ungated clock, whose register pin
+# lies nearest, and is held from then on. Group gates open for their own registers only, so their
+# leaves are passed over.
+set leaf_pins {}
+set front [list $root_net]
+foreach gate $outer_gates {
+  lappend front [[$gate findITerm GCLK] getNet]
+}
+while {[llength $front] > 0} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+      lappend front [[$inst findITerm X] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm SCD] ne "NULL"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend leaf_pins [list $x $y $net]
+    }
   }
 }
+# A flop farther than spare_leaf_reach from such a register would draw the leaf out past the clock
+# pin slew limit, or need a clock buffer of its own. It goes, with its tie cell, and its scan link
+# is bridged.
+proc remove_spare_flop {inst} {
+  set block [ord::get_db_block]
+  set tie [$block findInst "[$inst getName]_tie"]
+  set nets {}
+  foreach cell [list $inst $tie] {
+    $cell setDoNotTouch 0
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getNet] ne "NULL" && [string match spare_* [[$iterm getNet] getName]]} {
+        [$iterm getNet] setDoNotTouch 0
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set input [[$inst findITerm SCD] getNet]
+  set output [[$inst findITerm Q] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  set names [lsort -unique [lmap net [concat $nets [list $output]] {$net getName}]]
+  odb::dbInst_destroy $inst
+  odb::dbInst_destroy $tie
+  foreach name $names {
+    odb::dbNet_destroy [$block findNet $name]
+  }
+}
+
+set spare_flops {}
+set farthest 0.0
+set removed 0
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend candidates $inst
+  }
+}
+foreach inst $candidates {
+  set clock [$inst findITerm CLK]
+  lassign [$clock getAvgXY] found x y
+  set best ""
+  foreach pin $leaf_pins {
+    lassign $pin px py net
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set leaf $net
+    }
+  }
+  if {[um $best] > $spare_leaf_reach} {
+    remove_spare_flop $inst
+    incr removed
+    continue
+  }
+  set farthest [expr {max($farthest, [um $best])}]
+  $clock connect $leaf
+  lappend spare_flops [$inst getName]
+}
 set_dont_touch [get_cells $spare_flops]
-puts "clock: [llength $spare_flops] spare flops held"
+estimate_parasitics -placement
+set worst 0.0
+foreach name $spare_flops {
+  set worst [expr {max($worst, [get_property [get_pins $name/CLK] slew_max])}]
+}
+puts [format "clock: %d spare flops on lane and ungated leaves, at most %.0f um from a register of the leaf, clock slew up to %.3f ns, held; %d removed" \
+  [llength $spare_flops] $farthest $worst $removed]
 
 # TIMING REPAIR
 # The repairs here and after global routing keep the routed repair's margin, which could not win it

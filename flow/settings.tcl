@@ -71,6 +71,7 @@ set sync_first_stage {u_reset_sync\.meta_q}
 # reset as the design uses, and a diode for antenna repairs in metal. Island sizes in units and
 # their spacing are derived in the plan.
 set spare_unit {nand2_2 3 nor2_2 3 inv_2 2 a21oi_2 1 o21ai_2 1 mux2_2 1 xor2_2 1 buf_4 2 sdfrtp_2 1 diode_2 1}
+set spare_leaf_reach 60.0             ;# um from a spare flop to the nearest register pin of its leaf
 set spare_units_west 4
 set spare_units_east 4
 set spare_units_bank 2
@@ -106,7 +107,7 @@ set cts_buffer_distance 2000          ;# um
 set lane_feed_buffer sky130_fd_sc_hd__clkbuf_16
 set lane_feed_hop 1500                ;# um, between the repeaters of a lane feed
 set clock_gate_strong sky130_fd_sc_hd__sdlclkp_4
-set top_bridge_rounds 12
+set top_bridge_rounds 24
 set top_bridge_max_slew 0.45          ;# ns at ss on placement estimates, at a bridged repeater
 set reset_copy_gate sky130_fd_sc_hd__or2_4
 set stream_in_offset 0.046            ;# ns after the mean at ss, the stream input registers' in 1.0

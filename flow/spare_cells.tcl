@@ -135,45 +135,10 @@ foreach area $areas {
   }
 }
 
-# CLOCK OF A SPARE FLOP
-# A spare flop takes the lane clock, or the ungated clock, of the register nearest to it, so that
-# the tree builder hangs it on a leaf of that clock and a later change uses it without touching
-# the tree. Group gates open for their own registers only and are passed over.
-proc nearest_register {x y} {
-  set best ""
-  foreach register $::registers {
-    lassign $register inst rx ry
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-proc lane_clock {net} {
-  while 1 {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return $net
-    }
-    set gate [$driver getInst]
-    if {[$gate findITerm GCLK] eq "NULL"} {
-      return $net
-    }
-    set above [[$gate findITerm CLK] getNet]
-    set above_driver [$above getFirstOutput]
-    if {$above_driver eq "NULL" || [[$above_driver getInst] findITerm GCLK] eq "NULL"} {
-      return $net
-    }
-    set net $above
-  }
-}
-
 # CELLS
 # Every spare gets a tie cell of its own beside it, inputs low and the flop's reset high. Flops
-# take scan_en and join the scan chains when they are stitched.
+# take scan_en and join the scan chains when they are stitched. Their clock pins stay open until
+# the tree is built, and are then hung on existing leaves, so the tree builder never sees them.
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set tie [$db findMaster $tie_master]
 set count 0
@@ -220,8 +185,6 @@ foreach island $islands {
           }
         }
         if {[$cell findITerm CLK] ne "NULL"} {
-          set register [nearest_register $cx $cy]
-          [$cell findITerm CLK] connect [lane_clock [[$register findITerm CLK] getNet]]
           incr flops
         }
       }
@@ -272,7 +235,7 @@ proc spare_reach {} {
 
 # HOLDS
 # Spare gates, diodes and their tie cells and nets are held from here on. The flops stay free
-# until the tree is built, since the tree builder leaves held sinks unclocked.
+# until they hang on the built tree.
 set held {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm CLK] eq "NULL"} {
