@@ -7,9 +7,12 @@ set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 read_db $::env(ECO_BASE)
 set_placement_padding -masters $padded_masters -left 1 -right 1
 set clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 wire_values
+
+# On placement estimates the routed base's port budgets counted from a register 0.36 ns before the
+# extracted mean, and the patch's output paths read -0.59 ns. The stage picks it on extracted wires.
+read_constraints 1
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -260,10 +263,6 @@ add_patch ztd_eco_rebuild rebuild_ $inputs $outputs [centre $data_flops] $output
 
 puts "eco: [llength $added] cells added to $base_count"
 
-# The constraints are read again now that the truncation register exists, so that its paths take
-# their two periods.
-read_constraints
-set_propagated_clock [all_clocks]
 set is_added [dict create]
 foreach inst $added {
   dict set is_added $inst 1
@@ -304,6 +303,11 @@ global_route -end_incremental
 detailed_route -output_drc $results/7_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
   -droute_end_iter $drt_iterations -verbose 1
 write_stage 7_eco_routed
+
+# The constraints are read again now that the truncation register exists, so that its paths take
+# their two periods, once the new nets are routed and can be extracted.
+read_constraints 1
+set_propagated_clock [all_clocks]
 
 # ROUTED REPAIR
 # The truncation bits run across the die and leave the flop with far too much load, so the limits

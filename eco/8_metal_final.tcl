@@ -7,7 +7,7 @@ read_def $::env(METAL_DEF)
 set_placement_padding -masters $padded_masters -left 1 -right 1
 set clock_tree_built 1
 wire_values
-read_constraints
+read_constraints 1
 set_propagated_clock [all_clocks]
 write_stage 8_metal
 

@@ -131,28 +131,48 @@ set root_buffer [[lindex [clock_loads [[$block findBTerm clk] getNet]] 0] getIns
 set root_net [[$root_buffer findITerm X] getNet]
 lassign [$root_buffer getLocation] root_x root_y
 set feed_master [[ord::get_db] findMaster $lane_feed_buffer]
+set_propagated_clock [all_clocks]
 set emptied {}
 set feeds 0
+set longer 0
 foreach gate $outer_gates {
   set pin [$gate findITerm CLK]
   lappend emptied [[$pin getNet] getName]
   $pin disconnect
   lassign [$gate getLocation] gate_x gate_y
   set hops [expr {int(ceil((abs($gate_x - $root_x) + abs($gate_y - $root_y)) / double([dbu $lane_feed_hop])))}]
-  set driver_net $root_net
-  for {set hop 0} {$hop < $hops} {incr hop} {
-    set buffer [odb::dbInst_create $block $feed_master lane_feed_${feeds}_$hop]
-    set net [odb::dbNet_create $block lane_feed_net_${feeds}_$hop]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $driver_net
-    [$buffer findITerm X] connect $net
-    set share [expr {double($hop) / $hops}]
-    $buffer setLocation [expr {int($root_x + $share * ($gate_x - $root_x))}] \
-      [expr {int($root_y + [dbu 30] + $share * ($gate_y - $root_y))}]
-    $buffer setPlacementStatus PLACED
-    set driver_net $net
+
+  # A feed that leaves the gate's clock pin slower than lane_feed_max_slew on the estimates is built
+  # again with one repeater more. A single hop of 1.4 mm reached 0.90 ns there at sign-off.
+  while 1 {
+    set driver_net $root_net
+    set chain {}
+    for {set hop 0} {$hop < $hops} {incr hop} {
+      set buffer [odb::dbInst_create $block $feed_master lane_feed_${feeds}_$hop]
+      set net [odb::dbNet_create $block lane_feed_net_${feeds}_$hop]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $driver_net
+      [$buffer findITerm X] connect $net
+      set share [expr {double($hop) / $hops}]
+      $buffer setLocation [expr {int($root_x + $share * ($gate_x - $root_x))}] \
+        [expr {int($root_y + [dbu 30] + $share * ($gate_y - $root_y))}]
+      $buffer setPlacementStatus PLACED
+      lappend chain $buffer $net
+      set driver_net $net
+    }
+    $pin connect $driver_net
+    estimate_parasitics -placement
+    if {[get_property [get_pins "[$gate getName]/CLK"] slew_max] <= $lane_feed_max_slew || $hops >= 4} {
+      break
+    }
+    $pin disconnect
+    foreach {buffer net} $chain {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    incr hops
+    incr longer
   }
-  $pin connect $driver_net
   incr feeds
 }
 
@@ -170,7 +190,6 @@ proc worst_load_slew {net} {
   return $slew
 }
 
-set_propagated_clock [all_clocks]
 set dropped 0
 set kept 0
 while {[llength $emptied] > 0} {
@@ -205,7 +224,7 @@ while {[llength $emptied] > 0} {
   incr dropped
 }
 detailed_placement
-puts "clock: $feeds lane gates fed from the root buffer, $dropped tree repeaters removed or bridged, $kept kept for slew"
+puts "clock: $feeds lane gates fed from the root buffer, $longer feeds given a repeater more, $dropped tree repeaters removed or bridged, $kept kept for slew"
 
 # Register leaves below a clock net: nets reached from it through buffers alone.
 proc register_leaves {root} {
@@ -545,22 +564,11 @@ while {[llength $front] > 0} {
     }
   }
 }
-# A flop farther than spare_leaf_reach from such a register would draw the leaf out past the clock
-# pin slew limit, or need a clock buffer of its own. It goes, with its tie cell, and its scan link
-# is bridged.
+# A flop that no such leaf within spare_leaf_reach can take goes, since a longer wire would draw the
+# leaf past the clock pin slew limit or need a clock buffer of its own. Its scan link is bridged, and
+# its unit's tie cell stays.
 proc remove_spare_flop {inst} {
   set block [ord::get_db_block]
-  set tie [$block findInst "[$inst getName]_tie"]
-  set nets {}
-  foreach cell [list $inst $tie] {
-    $cell setDoNotTouch 0
-    foreach iterm [$cell getITerms] {
-      if {[$iterm getNet] ne "NULL" && [string match spare_* [[$iterm getNet] getName]]} {
-        [$iterm getNet] setDoNotTouch 0
-        lappend nets [$iterm getNet]
-      }
-    }
-  }
   set input [[$inst findITerm SCD] getNet]
   set output [[$inst findITerm Q] getNet]
   foreach iterm [$output getITerms] {
@@ -569,11 +577,41 @@ proc remove_spare_flop {inst} {
       $iterm connect $input
     }
   }
-  set names [lsort -unique [lmap net [concat $nets [list $output]] {$net getName}]]
+  set nets [list [$output getName]]
+  set freed {}
+  foreach pin {D RESET_B} {
+    set net [[$inst findITerm $pin] getNet]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] isDoNotTouch]} {
+        [$iterm getInst] setDoNotTouch 0
+        lappend freed [[$iterm getInst] getName]
+      }
+    }
+    lappend nets [$net getName]
+  }
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
-  odb::dbInst_destroy $tie
-  foreach name $names {
-    odb::dbNet_destroy [$block findNet $name]
+  # A tie net left with its driver alone goes. The unit's tie cell stays, held again.
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbNet_destroy $net
+    } else {
+      $net setDoNotTouch 1
+    }
+  }
+  foreach name [lsort -unique $freed] {
+    set cell [$block findInst $name]
+    if {$cell ne "NULL"} {
+      $cell setDoNotTouch 1
+    }
   }
 }
 
@@ -586,25 +624,48 @@ foreach inst [$block getInsts] {
     lappend candidates $inst
   }
 }
+proc leaf_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  return $slew
+}
+
+# A leaf takes a spare flop only if its clock pins stay within spare_leaf_max_slew on the
+# estimates. Hung on the nearest leaf alone, they took eight register pins to 157 ps at tt.
 foreach inst $candidates {
   set clock [$inst findITerm CLK]
   lassign [$clock getAvgXY] found x y
-  set best ""
+  set nearest [dict create]
   foreach pin $leaf_pins {
     lassign $pin px py net
     set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set leaf $net
+    set name [$net getName]
+    if {$distance <= [dbu $spare_leaf_reach] && (![dict exists $nearest $name] || $distance < [dict get $nearest $name])} {
+      dict set nearest $name $distance
     }
   }
-  if {[um $best] > $spare_leaf_reach} {
+  set hung 0
+  foreach {name distance} [lsort -stride 2 -index 1 -integer [dict get $nearest]] {
+    set leaf [$block findNet $name]
+    $clock connect $leaf
+    estimate_parasitics -placement
+    if {[leaf_slew $leaf] <= $spare_leaf_max_slew} {
+      set farthest [expr {max($farthest, [um $distance])}]
+      set hung 1
+      break
+    }
+    $clock disconnect
+  }
+  if {!$hung} {
     remove_spare_flop $inst
     incr removed
     continue
   }
-  set farthest [expr {max($farthest, [um $best])}]
-  $clock connect $leaf
   lappend spare_flops [$inst getName]
 }
 set_dont_touch [get_cells $spare_flops]

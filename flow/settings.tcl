@@ -72,7 +72,8 @@ set sync_first_stage {u_reset_sync\.meta_q}
 # their spacing are derived in the plan.
 set spare_unit {nand2_2 3 nor2_2 3 inv_2 2 a21oi_2 1 o21ai_2 1 mux2_2 1 xor2_2 1 buf_4 2 sdfrtp_2 1 diode_2 1}
 set spare_leaf_reach 60.0             ;# um from a spare flop to the nearest register pin of its leaf
-set spare_units_west 4
+set spare_leaf_max_slew 0.21          ;# ns at ss on placement estimates, on a leaf that takes a spare flop
+set spare_units_west 2
 set spare_units_east 4
 set spare_units_bank 2
 set spare_units_even 1
@@ -89,8 +90,10 @@ set place_density 0.62
 set place_max_density 0.80           ;# cap on the routability mode's local density
 set place_padding 1
 set hold_margin 0.10
-set setup_margin 0.15                 ;# setup repairs from the tree on, for sign-off's own timing
-set slew_margin 20
+# The router's extraction reads clock arrivals about 0.23 ns earlier than sign-off's at ss, which a
+# dispatcher path of 7 ns across the die to lane 4 missed by 0.07 ns at a margin of 0.15.
+set setup_margin 0.25                 ;# setup repairs from the tree on, for sign-off's own timing
+set slew_margin 30
 set cap_margin 20
 
 # CLOCK TREE
@@ -106,6 +109,7 @@ set cts_max_slew 0.22                 ;# ns
 set cts_buffer_distance 2000          ;# um
 set lane_feed_buffer sky130_fd_sc_hd__clkbuf_16
 set lane_feed_hop 1500                ;# um, between the repeaters of a lane feed
+set lane_feed_max_slew 0.35           ;# ns at ss on placement estimates, at a lane gate's clock pin
 set clock_gate_strong sky130_fd_sc_hd__sdlclkp_4
 set top_bridge_rounds 24
 set top_bridge_max_slew 0.45          ;# ns at ss on placement estimates, at a bridged repeater

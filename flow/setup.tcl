@@ -23,29 +23,17 @@ foreach master $macro_masters {
 # in each mode, so their setup paths exist only here. Left in, they reach the clock gates'
 # enables late and set the worst slack, and the repairs give up before the real paths.
 # Once the tree is built the constraints pick the register nearest the mean clock arrival as they
-# are read, so the wires are estimated first, or extracted once they are routed. Read without them,
-# a lane fed over a long wire looked early and a register 1 ns from the mean was picked (R21). On
-# placement estimates a routed stage picked one 0.36 ns before the extracted mean, and its output
-# budgets were short by as much.
-proc read_constraints {} {
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    if {[block_is_routed]} {
-      extract_parasitics -ext_model_file $::rc_rules_max
-    } else {
-      estimate_parasitics -placement
-    }
+# are read, so the wires are estimated first. Read without them, a lane fed over a long wire looked
+# early and a register 1 ns from the mean was picked (R21). A stage may extract the routed wires
+# before it reads them (extract 1).
+proc read_constraints {{extract 0}} {
+  if {$extract} {
+    extract_parasitics -ext_model_file $::rc_rules_max
+  } elseif {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
   }
   read_sdc $::env(FLOW_SDC)
   set_false_path -setup -from [get_ports $::constant_test_ports]
-}
-
-proc block_is_routed {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      return 1
-    }
-  }
-  return 0
 }
 
 proc load_stage {name {tree_built 0}} {

@@ -136,9 +136,10 @@ foreach area $areas {
 }
 
 # CELLS
-# Every spare gets a tie cell of its own beside it, inputs low and the flop's reset high. Flops
-# take scan_en and join the scan chains when they are stitched. Their clock pins stay open until
-# the tree is built, and are then hung on existing leaves, so the tree builder never sees them.
+# Each unit has a tie cell of its own in its middle, which ties the unit's inputs low and the
+# flop's reset high. Flops take scan_en and join the scan chains when they are stitched. Their clock
+# pins stay open until the tree is built, and are then hung on existing leaves, so the tree builder
+# never sees them.
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set tie [$db findMaster $tie_master]
 set count 0
@@ -147,40 +148,38 @@ foreach island $islands {
   lassign $island name x y units
   set slot 0
   for {set unit 0} {$unit < $units} {incr unit} {
+    set ux [expr {$x + (($unit % 2) - 0.5) * 60.0}]
+    set uy [expr {$y + (($unit / 2) - 0.5) * 4 * $row_height}]
+    set tie_cell [odb::dbInst_create $block $tie spare_${name}_${unit}_tie]
+    $tie_cell setLocation [dbu $ux] [dbu $uy]
+    $tie_cell setPlacementStatus PLACED
+    set low [odb::dbNet_create $block spare_${name}_${unit}_low]
+    [$tie_cell findITerm LO] connect $low
+    set high ""
+    set column 0
     foreach {kind number} $spare_unit {
       for {set k 0} {$k < $number} {incr k} {
         set master [$db findMaster sky130_fd_sc_hd__$kind]
-        set base spare_${name}_${slot}_[lindex [split $kind _] 0]
-        set cell [odb::dbInst_create $block $master $base]
-        set cx [expr {$x + (($slot % 8) - 4) * 7.0}]
-        set cy [expr {$y + (($slot / 8) - 4) * $row_height}]
-        $cell setLocation [dbu $cx] [dbu $cy]
+        set cell [odb::dbInst_create $block $master spare_${name}_${slot}_[lindex [split $kind _] 0]]
+        $cell setLocation [dbu [expr {$ux + (($column % 8) - 4) * 6.0}]] [dbu [expr {$uy + (($column / 8) * 2 - 1) * $row_height}]]
         $cell setPlacementStatus PLACED
         incr slot
+        incr column
         incr count
-        set inputs {}
         foreach iterm [$cell getITerms] {
-          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK DIODE}} {
-            lappend inputs $iterm
+          if {![$iterm isInputSignal]} {
+            continue
           }
-        }
-        if {[llength $inputs] == 0} {
-          continue
-        }
-        set tie_cell [odb::dbInst_create $block $tie ${base}_tie]
-        $tie_cell setLocation [dbu [expr {$cx + 3.0}]] [dbu $cy]
-        $tie_cell setPlacementStatus PLACED
-        set low [odb::dbNet_create $block ${base}_low]
-        [$tie_cell findITerm LO] connect $low
-        foreach iterm $inputs {
           switch [[$iterm getMTerm] getName] {
+            CLK - DIODE - SCD { }
+            SCE { $iterm connect $scan_en_net }
             RESET_B {
-              set high [odb::dbNet_create $block ${base}_high]
-              [$tie_cell findITerm HI] connect $high
+              if {$high eq ""} {
+                set high [odb::dbNet_create $block spare_${name}_${unit}_high]
+                [$tie_cell findITerm HI] connect $high
+              }
               $iterm connect $high
             }
-            SCE { $iterm connect $scan_en_net }
-            SCD { }
             default { $iterm connect $low }
           }
         }

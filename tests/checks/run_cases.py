@@ -51,6 +51,11 @@ def def_compare(new, expect="metal.nets"):
             os.path.join(METAL, new), "--expect", os.path.join(METAL, expect)]
 
 
+def changed_registers(report):
+    return [sys.executable, os.path.join(ROOT, "eco", "changed_registers.py"), os.path.join(METAL, report),
+            "--out", os.path.join(METAL_WORK, "registers.txt")]
+
+
 def def_splice(routed, nets="metal.nets"):
     return [sys.executable, os.path.join(ROOT, "flow", "metal", "def_splice.py"), os.path.join(METAL, "base.def"),
             os.path.join(METAL, routed), os.path.join(METAL, nets), "--out", os.path.join(METAL_WORK, "spliced.def")]
@@ -128,6 +133,10 @@ TESTS = [
     ("antenna/missing_report", (antenna("empty.rpt"), pins("empty.pins")),
      (antenna("absent.rpt"), r"^error: no antenna report ")),
 
+    ("metal/registers_equal", (changed_registers("diff_changed.json"), r"^changed registers: u_parser\.flags_q\[0\], u_parser\.irq_q$"),
+     (changed_registers("diff_equal.json"), r"^changed registers: the equivalence run ended EQUIVALENT")),
+    ("metal/registers_port", (changed_registers("diff_changed.json"), r"^changed registers: "),
+     (changed_registers("diff_port.json"), r"^changed registers: the difference at 'err_flags\[0\]' is not the data input")),
     ("metal/compare_rerouted", (def_compare("metal.def"), r"^PASS def compare of "),
      (def_compare("rerouted.def"), r"^FAIL nets: 8 in .*, 4 differ, 1 of them not listed")),
     ("metal/compare_moved", (def_compare("metal.def"), r"^PASS components: 7 in "),
