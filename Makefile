@@ -154,7 +154,9 @@ equivalence: $(SYNTH)/$(TOP).v $(NETLIST)
 	@echo "equivalence of the synthesized netlist to the RTL"
 	$(call EQ_RUN,rtl.yaml)
 ifneq ($(NETLIST),$(SYNTH)/$(TOP).v)
-	python3 scripts/drop_ports.py $(NETLIST) $(EQ_DIR)/in/net.v --top $(TOP) scan_out
+	# Spare flops have no partner in the synthesis. With scan_en held at 0 they reach nothing but
+	# unselected scan inputs, so the proof leaves them out. A used spare flop would fail it.
+	python3 scripts/drop_ports.py $(NETLIST) $(EQ_DIR)/in/net.v --top $(TOP) --drop-instances 'spare_*_sdfrtp' scan_out
 	@echo "equivalence of $(NETLIST) to the synthesized netlist"
 	$(call EQ_RUN,layout.yaml)
 endif

@@ -73,7 +73,7 @@ set sync_first_stage {u_reset_sync\.meta_q}
 set spare_unit {nand2_2 3 nor2_2 3 inv_2 2 a21oi_2 1 o21ai_2 1 mux2_2 1 xor2_2 1 buf_4 2 sdfrtp_2 1 diode_2 1}
 set spare_leaf_reach 60.0             ;# um from a spare flop to the nearest register pin of its leaf
 set spare_leaf_max_slew 0.21          ;# ns at ss on placement estimates, on a leaf that takes a spare flop
-set spare_units_west 2
+set spare_units_west 4
 set spare_units_east 4
 set spare_units_bank 2
 set spare_units_even 1
@@ -90,10 +90,13 @@ set place_density 0.62
 set place_max_density 0.80           ;# cap on the routability mode's local density
 set place_padding 1
 set hold_margin 0.10
+# The last hold round of the final stage keeps more, since the router's extraction and its pick of
+# the port budgets' reference left an input path 0.010 ns short of hold at ff in sign-off (R23, x9).
+set final_hold_margin 0.13
 # The router's extraction reads clock arrivals about 0.23 ns earlier than sign-off's at ss, which a
 # dispatcher path of 7 ns across the die to lane 4 missed by 0.07 ns at a margin of 0.15.
 set setup_margin 0.25                 ;# setup repairs from the tree on, for sign-off's own timing
-set slew_margin 30
+set slew_margin 20
 set cap_margin 20
 
 # CLOCK TREE
