@@ -231,3 +231,61 @@ found there has its cover below.
      - The ECO is rebuilt on the new base by the same stage: ``frozen`` against the new base, new
        flops on existing leaves, the proof against the patched RTL.
      - R22: ``frozen``, ``equiv`` and ``slack`` of the ECO revision
+   * - SP-1
+     - Routing a few nets on a routed database moves other wires and clock trunks, and fixed
+       wires or ``dont_touch`` do not stop the router.
+     - high
+     - The metal stage routes the changed nets in a scratch session in which every other routed
+       net is held as special wiring, and splices only their wires into the base's DEF. The two
+       DEFs are compared net by net, and only the changed nets may differ.
+     - R23: ``make metal`` (the comparison lists exactly the 30 changed nets on x4), the check cases
+       ``metal/compare_rerouted`` (one other net rerouted, fails) and ``metal/compare_moved``,
+       ``make metal-xor`` and sign-off ``frozen`` of the metal revision
+   * - SP-2
+     - A ``dont_touch`` spare flop stops the tree builder, and a spare flop's scan link may need a
+       hold buffer.
+     - medium
+     - Spare flops keep their clock pins open through the tree build and are hung on an existing
+       lane or ungated leaf after it, if the leaf's clock pins stay within 0.21 ns, then held.
+       Hold repair may buffer the net into a spare flop's scan input, which is not held.
+     - R23: tree stage logs of the trials, sign-off ``clocks`` (register clock pins 141.9 ps at
+       tt on x9, 156.6 ps on x4 before the leaf limit) and ``slack`` hold at ff
+   * - SP-3
+     - Islands sized from the truncation ECO's first estimate (about 100 gates) would be too small
+       by five times (514 cells in R22).
+     - medium
+     - The islands are sized from where the 514 cells landed, with a margin of 1.3 to 1.5, and
+       the plan states which part of such a change the islands could hold in metal.
+     - ``doc/plan.rst`` (Spare cells), R23: island report of the base
+   * - SP-4
+     - A structural diff of two flat syntheses flags nearly every gate and net, so it gives no
+       patch that fits an island.
+     - high
+     - The registers whose next state changes come from an equivalence run of the base and
+       patched syntheses. The patch is written at their D pins from register outputs and the
+       base's D pin nets, mapped onto one island, and proved by ``equiv`` and ``rtl``.
+     - R23: ``make metal-registers`` (two registers), ``make metal-planted-test`` (stops with a
+       plain message), sign-off ``equiv`` and ``rtl`` of the metal revision
+   * - SP-5
+     - The spares' power allowance must be measured before routing, not read off the result.
+     - high
+     - ``make spare-cost`` runs the tree stage again on the same placement without the spares and
+       weighs both with sign-off's power engine and the workload's activity. The allowance is
+       fixed from that figure, and sign-off ``power`` of each routed layout is held to 1.1's
+       figures plus the allowance.
+     - R23: spare cost of the candidate's flow, sign-off ``power`` of base 1.2 and the ECO
+       revision
+   * - SP-6
+     - Tree repeaters bridged for the registers outside the lanes, or dropped with the lane feeds,
+       can leave one driver with a long net (1.05 ns of clock slew at sign-off).
+     - medium
+     - A bridge is undone when any load of the net above it exceeds 0.45 ns on the estimates. A
+       lane feed whose gate clock pin exceeds 0.35 ns gets one repeater more.
+     - R23: tree stage log, sign-off ``electrical`` of base 1.2
+   * - SP-7
+     - The flow picks the port budgets' reference register on placement estimates, also on a
+       routed database, where it lay 0.36 ns before the extracted mean.
+     - medium
+     - Wires are estimated before the constraints are read in every stage, and the ECO stage
+       extracts the routed base first.
+     - R23: ECO stage log, sign-off ``slack`` of the ECO revision

@@ -171,3 +171,101 @@ synthesized and final netlists, the scan shift and the reset check pass on the E
 R14 had left setup at ss 0.255 ns short behind the FIFO read mux with the half step in front of
 the output registers. Moving the half step to the data pins closed it (R16), and the tries that
 led to R14 are in R13.
+
+Truncation ECO on base 1.2
+--------------------------
+
+From release 1.2 the truncation revision is rebuilt on the base with spare cells, by the same
+stage and under the same rules. It adds its own cells and does not use the spares: the truncation
+change is larger than the islands (``doc/plan.rst``, Spare cells), and the ECO revision has its own
+base masks anyway. The stage skips the spares, which are held with ``dont_touch``. Its
+constraints are read again only after the patch nets are routed, since they pick the port budgets'
+reference register on extracted wires.
+
+Metal revision
+==============
+
+The metal revision reads a packet of type 0 as fill. A fill packet is dropped through its last
+word like an unknown packet, but it sets no flag, raises no ``irq``, is no barrier and changes
+nothing else. Types 4 to 15 stay unknown and set flag 0. The base and truncation revisions keep
+type 0 as unknown.
+
+The change is ``eco/fill.patch`` over the base sources: the unknown-flag term of the parser
+leaves out type 0, the packet table of ``doc/interface.rst`` gains the fill row, the model reads
+type 0 as fill, and the patched copy of the testbench adds the run ``+test=fill`` on the cases
+``fill_stream`` and ``fill_unknown`` (``tests/cases/README.rst``), with a status trace that checks
+``irq`` and every flag after each packet in every run. The patched RTL is synthesized with the base
+rules (``build/metal/synth``) and proved equal to the patched RTL.
+
+Change in metal
+---------------
+
+The layout change is made on the routed base 1.2 database by ``eco/8_metal.tcl``. No cell is
+added, removed, moved or resized, fill and tie cells stay, and the clock tree and power grid are
+untouched.
+
+#. Flat synthesis renames gates and nets, so a structural diff of the two netlists flags nearly
+   everything. An equivalence run pairs the base and patched syntheses register by register
+   (``make metal-registers``) and names the registers whose next state changes:
+   ``u_parser.flags_q[0]`` and ``u_parser.irq_q``. The stage stops unless the patch drives the D
+   pins of exactly those.
+#. The patch (``eco/fill_metal.tcl``) is written at those D pins from existing nets, the outputs
+   of registers and the nets on the D pins in the base. A fill packet is taken in ``HEAD`` with the
+   input valid and type bits 0, so flag 0 then holds, and ``irq`` takes the OR of the flags and the
+   scene flag. It needs 7 NOR, 3 NAND, 1 inverter and 2 muxes.
+#. The patch goes onto the free spares of the island nearest to the registers that it reads and
+   drives, within ``spare_reach``, and the whole patch stays in one island (``west_1``, 48 um
+   away). A patch that no island in reach can hold stops the stage with a plain message
+   (``make metal-planted-test`` asks for twelve XOR gates).
+#. The spares' inputs leave their tie nets, which go when they have no load left, and the
+   registers' D pins move to the mux outputs.
+#. The router moves neighbouring wires and clock trunks when it routes a few nets on a routed
+   database, whatever is fixed or held. The changed nets are therefore routed on met1 to met4 in a
+   scratch session of the same database in which every other routed net is held as special
+   wiring, shape for shape (``flow/metal/held_wiring.tcl``). The stage stops on a routing or
+   antenna violation of a changed net.
+#. Their wires are spliced into the base's own DEF (``flow/metal/def_splice.py``), and the
+   metal revision's DEF is compared with base 1.2's final DEF net by net
+   (``flow/metal/def_compare.py``). Exactly the changed nets may differ, and components, pins,
+   special nets and every other section must be equal.
+#. ``eco/8_metal_final.tcl`` reads the spliced DEF back, extracts it and times the change. The GDS
+   is merged from the DEF, and a layer-by-layer XOR with base 1.2's GDS
+   (``flow/metal/gds_xor.py``, ``make metal-xor``) names every layer that differs. Only mcon,
+   met1 to met4 and their vias may differ.
+
+Sign-off configuration of the metal revision
+--------------------------------------------
+
+``signoff/zerotree_decoder_metal.toml`` includes the same locked limits. Its design file,
+netlist and constraints are the patched copy's (``build/metal/``), and its layout is
+``build/metal/pnr/8_metal.def``. Its ``[frozen]`` table compares the layout with base 1.2's final
+DEF and keeps ``base_layers`` (the same cells in the same places, fill too), ports, pins and their
+order, the outline and the clock tree, with met5 and via4 unchanged. ``equiv`` and ``rtl`` compare
+with the patched sources, and every other check has the base's targets.
+
+State of the metal revision
+---------------------------
+
+The metal revision is not yet signed off, since base 1.2 is not (R23). The stage has run on three
+trial bases. On trial x4 of R23:
+
+=================================  =========================================================
+figure                             value (R23, trial x4)
+=================================  =========================================================
+registers whose next state         ``u_parser.flags_q[0]``, ``u_parser.irq_q``
+changes
+island, distance                   ``west_1``, 50 um from the registers of the patch
+spares used                        13 (7 NOR, 3 NAND, 1 inverter, 2 muxes); 51 left in
+                                   ``west_1``, 1,312 left in the base
+nets changed                       30, 13 of them new, none removed; the DEF comparison
+                                   lists exactly these
+layers that differ from the base   mcon, met1, via, met2, via2, met3 (6 of 51)
+setup at ss, new paths             +2.679 ns at ``flags_q[0]``, +1.739 ns at ``irq_q``
+hold at ss, new paths              +0.441 and +0.404 ns
+proofs                             metal synthesis EQUIVALENT to the patched RTL; metal
+                                   layout EQUIVALENT to the metal synthesis
+=================================  =========================================================
+
+The truncation revision does not yet close on base 1.2. Its four flops belong beside the
+configuration register, where the west islands now stand, and its stage ends between -0.16 and
+-3.2 ns on the trial bases (R23).

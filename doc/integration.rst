@@ -28,6 +28,29 @@ Figures below come from the run that the text names. Pin positions and straps we
 release 1.0's final DEF (R12), and release 1.1's floorplan stage places them as before. The ECO
 leaves all of them unchanged, which the ``frozen`` check of R22 compares.
 
+Revisions of release 1.2
+------------------------
+
+Release 1.2, in preparation (``doc/release.rst``), adds spare cells to the base and a third
+revision, the metal revision, which reads packet type 0 as fill. The three revisions differ in
+their masks as follows:
+
+============  =====================================  =========================================
+revision      masks against the base                 checked by
+============  =====================================  =========================================
+base          the base's own                         sign-off of the base
+truncation    every layer: cells are added and       ``frozen`` (placement, clock tree, pins,
+(ECO)         rewired, fill is laid again            outline, met5 and via4 kept)
+metal         mcon, met1 to met4 and via to via3     ``frozen`` with ``base_layers``;
+              only; every base layer, met5 and via4  ``make metal-xor`` on the GDS
+              are the base's
+============  =====================================  =========================================
+
+All three share the outline, pins, power grid, macros and clock tree. ``make metal-views`` writes
+the metal revision's views into ``build/metal/handoff/``, from its own database and constraints.
+Its pins and obstructions are the base's, since no pin net is rerouted by the fill change, but the
+LEF files of base 1.2 and the metal revision have not yet been compared line for line.
+
 Views
 -----
 

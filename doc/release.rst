@@ -185,3 +185,42 @@ Known limits of the views
   the same extraction as sign-off's.
 * The SDC files are resolved for each mode. Their port delays use a reference register picked at
   tt, while sign-off picks one for each corner.
+
+Release 1.2, in preparation
+---------------------------
+
+Release 1.2 is to add spare cells to the base and a third revision, the metal revision, whose
+fill change is made on metal and contact layers only (``doc/plan.rst``, Spare cells;
+``doc/eco.rst``, Metal revision). It is not released: no layout of base 1.2 has yet passed every
+sub-run of sign-off, the truncation revision does not yet close on it, and no record run was made
+(R23). Release 1.1 stands.
+
+==========================================================  ================================
+change since 1.1                                            commits
+==========================================================  ================================
+spare islands after global placement, spare flops on        ``9c5273f``, ``6c8020f``,
+existing leaves after the tree, ``make spare-cost`` and     ``a8744b9``, ``b27ceba``
+``make spare-access``
+port budgets' reference picked after a wire estimate, and   ``9c5273f``, ``a8744b9``
+on extracted wires in the ECO stage
+bridges and lane feeds held to a slew on the estimates,     ``9c5273f``, ``a8744b9``
+setup margin 0.25 ns, final hold margin 0.13 ns             ``b27ceba``, ``55eff56``
+metal revision: ``eco/fill.patch``, the metal stage, the    ``2a348a7``, ``b3182b4``
+DEF splice and comparison, the layer XOR, its sign-off
+configuration
+==========================================================  ================================
+
+Figures of 1.1 and of the best trial of base 1.2 so far, from partial sign-off runs for the trial
+(``slack``, ``clocks``, ``power``, ``electrical``):
+
+===============================  =====================  =========================
+figure                           1.1, base (R22)        1.2 trial x9 (R23)
+===============================  =====================  =========================
+setup at ss                      +0.221 ns              +0.017 ns
+hold at ff                       +0.068 ns              -0.010 ns (an input port)
+mean clock arrival at ss         4.826 ns               4.800 ns
+register clock pin slew at tt    147.4 ps               141.9 ps
+clock network power              35.8 mW                37.0 mW
+power on the workload            228.6 mW               230.3 mW
+spare cells                      none                   1,322 and 84 tie cells
+===============================  =====================  =========================
