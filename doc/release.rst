@@ -191,9 +191,8 @@ Release 1.2, in preparation
 
 Release 1.2 is to add spare cells to the base and a third revision, the metal revision, whose
 fill change is made on metal and contact layers only (``doc/plan.rst``, Spare cells;
-``doc/eco.rst``, Metal revision). It is not released: no layout of base 1.2 has yet passed every
-sub-run of sign-off, the truncation revision does not yet close on it, and no record run was made
-(R23). Release 1.1 stands.
+``doc/eco.rst``, Metal revision). It is not released: the truncation revision does not yet close on base 1.2, no whole sign-off
+of the three revisions and no record run was made (R23). Release 1.1 stands.
 
 ==========================================================  ================================
 change since 1.1                                            commits
@@ -210,17 +209,22 @@ DEF splice and comparison, the layer XOR, its sign-off
 configuration
 ==========================================================  ================================
 
-Figures of 1.1 and of the best trial of base 1.2 so far, from partial sign-off runs for the trial
-(``slack``, ``clocks``, ``power``, ``electrical``):
+Figures of 1.1 and of the best trial of base 1.2 so far (x9b, the flow of ``b27ceba`` and
+``55eff56``), from a partial sign-off run for the trial (``slack``, ``clocks``, ``power``,
+``electrical``, all passed):
 
 ===============================  =====================  =========================
-figure                           1.1, base (R22)        1.2 trial x9 (R23)
+figure                           1.1, base (R22)        1.2 trial x9b (R23)
 ===============================  =====================  =========================
-setup at ss                      +0.221 ns              +0.017 ns
-hold at ff                       +0.068 ns              -0.010 ns (an input port)
+setup at ss                      +0.221 ns              +0.015 ns
+hold at ff                       +0.068 ns              +0.002 ns
 mean clock arrival at ss         4.826 ns               4.800 ns
 register clock pin slew at tt    147.4 ps               141.9 ps
-clock network power              35.8 mW                37.0 mW
-power on the workload            228.6 mW               230.3 mW
+clock network power              35.8 mW                37.0 mW (limit 37.01)
+power on the workload            228.6 mW               230.3 mW (limit 230.36)
 spare cells                      none                   1,322 and 84 tie cells
 ===============================  =====================  =========================
+
+The power limits are 1.1's figures plus the spares' allowance, measured before routing (R23).
+Both goals of this release are met on the trial: a mean clock arrival of at most 4.90 ns at ss and
+register clock pin slew of at most 145 ps at tt.

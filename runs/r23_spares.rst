@@ -4,9 +4,10 @@ R23: spare cells in the base and the metal revision, trial layouts
 Release 1.2 is to put islands of spare cells into the base and to prove them with one change made
 in metal only, the fill packet of the metal revision (``doc/eco.rst``). This record holds the flow
 pieces that were built for it, the trial layouts of the base with spares, their ECO stages and
-the metal stage. No trial has yet passed every sub-run of sign-off, so release 1.1 stands and no
-record run was made. The flow at the end of this record is x4's with x7's leaf guard (trial x9,
-below).
+the metal stage. Trial x9b, the flow of commits ``b27ceba`` and ``55eff56``, is the first to pass
+all four sub-runs of sign-off that judge a layout here (``slack``, ``clocks``, ``power``,
+``electrical``). The truncation revision does not yet close on it, so release 1.1 stands and no
+record run was made.
 
 Flow pieces
 -----------
@@ -60,6 +61,7 @@ x8     x7 with diodes only in the antenna repair   232.77  39.29  5.232  243.3  
 x9     x4 with x7's leaf limit on spare flops      230.33  37.00  4.800  141.9   +0.017   -0.010   ``slack``: hold at ff on
                                                                                                    ``s_axis_tdata[2]``, 0.010 ns
                                                                                                    short
+x9b    x9 with the final hold round at 0.13 ns     230.34  37.00  4.800  141.9   +0.015   +0.002   none of the four
 =====  ==========================================  ======  =====  =====  ======  ======   ======   ==============================
 
 Trials stopped before sign-off: islands held fixed through the timing-driven placement (tree
@@ -129,7 +131,9 @@ With and without the spares the tree builder builds two different trees, so the 
 mostly the builder's own spread, not the spares. The allowance was fixed from b6's flow before any
 later trial was routed: 1.77 mW on the workload and 1.23 mW on the clock network, so base 1.2 must
 stay at or under 230.36 mW and 37.00 mW, the ECO revision at or under 230.47 mW, and both under the
-specification's caps. x4 is 0.03 and 0.02 mW over. In sign-off the spare cells themselves take
+specification's caps. To the third decimal the allowance is 1.773 and 1.234 mW, so the limits are
+230.359 mW and 37.006 mW. x4 is 0.03 and 0.02 mW over. x9b is within, at 230.338 and 37.001 mW,
+with no margin to speak of. In sign-off the spare cells themselves take
 0.30 to 0.32 mW (b4, b6).
 
 ECO stage on the new base
@@ -140,7 +144,7 @@ the west islands now stand. Its legalization moved them 135 to 318 um (against 5
 truncation nets then crossed the die from farther, and the routed repair undid its rounds on the
 crowded wires: flow's worst slack -0.59 (b4), -0.76 (x1), -3.17 (x3), -0.16 ns (x4), with about
 110 pins over their slew limit. In R22 the first round closed at +0.161 ns. The ECO revision is not
-closed on base 1.2.
+closed on base 1.2: on x9b the stage ends at -0.228 ns with 118 pins over their slew limit.
 
 Metal stage
 -----------
