@@ -246,26 +246,36 @@ with the patched sources, and every other check has the base's targets.
 State of the metal revision
 ---------------------------
 
-The metal revision is not yet signed off, since base 1.2 is not (R23). The stage has run on three
-trial bases. On trial x4 of R23:
+The metal revision is not yet signed off, since base 1.2 and the truncation revision are not
+(R23). On trial x9b of R23, the flow at the head of ``main``:
 
 =================================  =========================================================
-figure                             value (R23, trial x4)
+figure                             value (R23, trial x9b)
 =================================  =========================================================
 registers whose next state         ``u_parser.flags_q[0]``, ``u_parser.irq_q``
 changes
 island, distance                   ``west_1``, 50 um from the registers of the patch
 spares used                        13 (7 NOR, 3 NAND, 1 inverter, 2 muxes); 51 left in
-                                   ``west_1``, 1,312 left in the base
+                                   ``west_1``, 1,309 left in the base
 nets changed                       30, 13 of them new, none removed; the DEF comparison
                                    lists exactly these
-layers that differ from the base   mcon, met1, via, met2, via2, met3 (6 of 51)
-setup at ss, new paths             +2.679 ns at ``flags_q[0]``, +1.739 ns at ``irq_q``
-hold at ss, new paths              +0.441 and +0.404 ns
-proofs                             metal synthesis EQUIVALENT to the patched RTL; metal
+sign-off ``frozen``                0 cells added, removed, moved or resized, 30 nets
+                                   rerouted; base layers, ports, pins and their order,
+                                   outline, clock tree, met5 and via4 unchanged
+sign-off ``equiv``,                pass; ``slack`` setup +0.015 ns, hold +0.001 ns
+``structure``, ``crossings``,
+``slack``, ``electrical``
+setup at ss, new paths             +2.585 ns at ``flags_q[0]``, +1.568 ns at ``irq_q``
+                                   (the stage's own extracted timing)
+hold at ss, new paths              +0.446 and +0.415 ns
+own proofs                         metal synthesis EQUIVALENT to the patched RTL; metal
                                    layout EQUIVALENT to the metal synthesis
 =================================  =========================================================
 
+On trial x4 ``make metal-xor`` found mcon, met1, via, met2, via2 and met3 changed, 6 of 51 layers,
+and nothing else. The metal revision's bench, with the fill run, passes in sign-off's ``bench``
+(``make ci-metal-function``).
+
 The truncation revision does not yet close on base 1.2. Its four flops belong beside the
 configuration register, where the west islands now stand, and its stage ends between -0.16 and
--3.2 ns on the trial bases (R23).
+-3.2 ns on the trial bases, -0.23 ns on x9b (R23).

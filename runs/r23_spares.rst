@@ -172,6 +172,13 @@ each one's output to its scan input, since with scan_en at 0 they reach only uns
 inputs. Sign-off's ``equiv`` compares the whole netlist, and on b1's base passed with the spares
 in place, as did ``structure`` and ``crossings``, with no ``[[allow]]`` entry.
 
+On x9b the stage gave the same island, spares and 30 nets, +2.585 and +1.568 ns of setup, and
+both own proofs EQUIVALENT. ``signoff run signoff/zerotree_decoder_metal.toml --only
+frozen,equiv,structure,crossings,slack,electrical`` passed ``frozen`` (0 cells added, removed,
+moved or resized, 30 nets rerouted, base layers unchanged), ``equiv``, ``structure``,
+``crossings``, ``slack`` (setup +0.015 ns, hold +0.001 ns) and ``electrical``. ``make ci-metal-function`` passed ``lock``, ``design`` and ``bench``, fill run
+included.
+
 ``make metal-planted-test`` stops with ``metal change: no island within 450 um of (32, 1091) has the
 spares for the patch: ... 12 xor2 (4 free in west_1)``.
 
