@@ -289,3 +289,10 @@ found there has its cover below.
      - Wires are estimated before the constraints are read in every stage, and the ECO stage
        extracts the routed base first.
      - R23: ECO stage log, sign-off ``slack`` of the ECO revision
+   * - SP-8
+     - An open spare pin can be shut in by the base's wiring, and a spare is then of no use in
+       metal.
+     - medium
+     - ``make spare-access`` routes a net to every spare pin on the routed base with its wires
+       held. Keeping the base's wiring off the open pins is not yet done.
+     - R23: 16 of 3,652 pins without access on x9b, open

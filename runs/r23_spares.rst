@@ -182,9 +182,29 @@ included.
 ``make metal-planted-test`` stops with ``metal change: no island within 450 um of (32, 1091) has the
 spares for the patch: ... 12 xor2 (4 free in west_1)``.
 
+Whole sign-off of x9b and the spare pins
+----------------------------------------
+
+A whole sign-off run of the base on x9b's build (``signoff run signoff/zerotree_decoder.toml -j 8``,
+without ``--record``, since the build is a trial's) failed ``routing`` on two cut spacing markers
+on mcon, both on unit tie nets of even islands (``spare_even_21_0_low`` at 1791.470 1470.160 um
+and ``spare_even_2_0_low`` at 71.070 583.440 um). A unit's tie net reaches about 28 pins, and the
+router left these two markers that its own count did not show.
+
+``make spare-access`` on x9b stopped in the router: 16 of the 3,652 spare pins that it routes to
+have no access point on the routed base (mostly outputs: ``buf_4/X`` 3, ``o21ai_2/Y`` 3,
+``nand2_2/Y`` 2, ``nor2_2/Y`` 3, ``inv_2/Y`` 2, ``a21oi_2/Y``, ``xor2_2/X``, one diode), shut in by
+the base's wires. So not every spare pin keeps its access after the base is routed. The base's
+wiring needs to keep off the open spare pins (a routing blockage over each, or each output on a
+net of its own), which is not done. The check's planted blockage (``make spare-access-planted``)
+was not run.
+
+``make metal-xor`` on x9b found mcon, met1, via, met2, via2, met3, via3 and met4 changed (8 of 51
+layers), all allowed.
+
 Not run
 -------
 
-No whole sign-off run, record run, ``make signoff`` or ``make release`` was made on any trial, and
-none of the metal revision's sign-off checks. The metal revision's sign-off configuration was
-validated only. ``make spare-access`` was not run to its end on a trial.
+No record run, ``make signoff`` or ``make release`` was made on any trial. The metal revision's
+configuration ran the checks named above only. The ECO revision's sign-off was not run on any
+trial, since its stage did not close.
