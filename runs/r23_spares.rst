@@ -186,10 +186,21 @@ Whole sign-off of x9b and the spare pins
 ----------------------------------------
 
 A whole sign-off run of the base on x9b's build (``signoff run signoff/zerotree_decoder.toml -j 8``,
-without ``--record``, since the build is a trial's) failed ``routing`` on two cut spacing markers
-on mcon, both on unit tie nets of even islands (``spare_even_21_0_low`` at 1791.470 1470.160 um
-and ``spare_even_2_0_low`` at 71.070 583.440 um). A unit's tie net reaches about 28 pins, and the
-router left these two markers that its own count did not show.
+without ``--record``, since the build is a trial's) passed 26 checks and failed three::
+
+    FAIL  routing   rules/Cut_Spacing/mcon: 2 ... spare_even_21_0_low at 1791.470 1470.160 um,
+                    spare_even_2_0_low at 71.070 583.440 um
+    FAIL  drc       rule/ct.2: 2 of 'ct.2 : min. mcon spacing : 0.19um' at (1791.47, 1470.16),
+                    (71.07, 583.44)
+    FAIL  record    setup_slack_ns: 0.014929, recorded as 0.22081 (within 0.192)
+    SIGNOFF FAIL zerotree_decoder (not signed off): 26 passed; failed: routing, drc, record
+
+The routing and DRC failures are the same two places, mcon spacing on unit tie nets of even
+islands. A unit's tie net reaches about 28 pins, and the router left these two markers that its
+own count did not show. ``record`` compares with release 1.1's recorded figures and fails on the
+setup slack, which a new record of 1.2 would replace. Every other check passed, ``equiv``,
+``rtl``, ``structure``, ``crossings``, ``gatesim``, ``mutants``, ``lvs``, ``ir``, ``antenna``
+and ``power`` among them.
 
 ``make spare-access`` on x9b stopped in the router: 16 of the 3,652 spare pins that it routes to
 have no access point on the routed base (mostly outputs: ``buf_4/X`` 3, ``o21ai_2/Y`` 3,
