@@ -72,4 +72,20 @@ report_checks -path_delay max -format end -group_path_count 10
 report_design_area
 
 write_stage 3_place
+
+# SPARE FLOP CLOCKS IN THE PLACED DEF
+# The placed DEF, which the early and floorplan checks read, has the spare flops on the clock
+# port's net, so that it holds no unclocked register and the scan inputs behind them are timed.
+# The stage's database keeps their clock pins open, so that the tree builder never sees them; the
+# tree stage hangs them on its leaves. Connected in the database and taken off again before the
+# tree was built, they changed the tree builder's result (R23, trials x10 and x11).
+set clock_port_net [[[ord::get_db_block] findBTerm clk] getNet]
+set hung 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    [$inst findITerm CLK] connect $clock_port_net
+    incr hung
+  }
+}
+puts "spare cells: $hung spare flops on [$clock_port_net getName] in the placed DEF only"
 write_def $results/3_place.def

@@ -19,6 +19,57 @@ repair_antennas $diode_master -ratio_margin $antenna_margin
 detailed_route -output_drc $results/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
   -droute_end_iter $drt_iterations -verbose 1
 router_step routed_hold
+
+# SPARE XOR INPUTS
+# With both inputs of a spare XOR on its unit's low tie net, the router put a contact on each pin
+# on neighbouring tracks, 0.17 um apart where the rule asks 0.19 (ct.2, R23), since it does not
+# space the cuts of one net. Input B goes to the unit's high tie net here, once everything else is
+# routed, and only the tie nets are routed again, so that the tree and the routed repairs stay
+# as they were.
+set block [ord::get_db_block]
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_xor2 [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm B]
+  set low [$pin getNet]
+  if {![string match spare_*_low [$low getName]]} {
+    error "spare cells: [$inst getName]/B is on [$low getName], not on its unit's low tie net"
+  }
+  # A unit whose flop the tree stage removed has lost its high tie net with it.
+  set high [$block findNet [string map {_low _high} [$low getName]]]
+  if {$high eq "NULL"} {
+    set tie [$block findInst [string map {_low _tie} [$low getName]]]
+    if {$tie eq "NULL"} {
+      error "spare cells: the unit of [$inst getName] has no tie cell"
+    }
+    set high [odb::dbNet_create $block [string map {_low _high} [$low getName]]]
+    $tie setDoNotTouch 0
+    [$tie findITerm HI] connect $high
+    $tie setDoNotTouch 1
+  }
+  foreach object [list $inst $low $high] {
+    $object setDoNotTouch 0
+  }
+  $pin disconnect
+  $pin connect $high
+  foreach object [list $inst $low $high] {
+    $object setDoNotTouch 1
+  }
+  lappend tie_nets $low $high
+}
+global_route -start_incremental
+foreach net [lsort -unique $tie_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $results/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+  -droute_end_iter $drt_iterations -verbose 1
+puts "spare cells: [expr {[llength $tie_nets] / 2}] XOR B inputs tied high, [llength [lsort -unique $tie_nets]] tie nets routed again"
+
 check_antennas -report_file $results/6_final_antenna.rpt
 
 # DIODES FOR THE OPEN ANTENNA CHECK
