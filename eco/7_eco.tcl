@@ -113,6 +113,7 @@ set truncation_flop sky130_fd_sc_hd__sdfrtp_2
 set truncation_buffer sky130_fd_sc_hd__buf_4
 set flop_master [[ord::get_db] findMaster $truncation_flop]
 set truncation {}
+set truncation_flops {}
 for {set bit 0} {$bit < 4} {incr bit} {
   set flop [odb::dbInst_create $block $flop_master [escaped "u_parser.truncation_q\[$bit\]\$_DFFE_PP0P_"]]
   set q [new_net [escaped "u_parser.truncation_q\[$bit\]"]]
@@ -124,6 +125,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
   }
   place_at $flop $config_place
   lappend added $flop
+  lappend truncation_flops $flop
   lappend truncation $q
   set scan_link $q
 }
@@ -280,7 +282,42 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# The truncation flops take no padding: with the site kept free on each side they found room
+# only 80 to 220 um from the configuration register, against 50 to 90 um without (R23).
+set_placement_padding -masters $truncation_flop -left 0 -right 0
 detailed_placement
+
+# Once legal, each truncation flop goes onto the configuration leaf whose buffer lies nearest.
+# Taken in turn, one of them hung 90 um from its leaf buffer and took the leaf's clock pins to
+# 169 ps at tt, over the limit of 150 (R23).
+set leaf_drivers {}
+foreach leaf $leaves {
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend leaf_drivers $leaf [$iterm getInst]
+    }
+  }
+}
+foreach flop $truncation_flops {
+  lassign [$flop getLocation] fx fy
+  set best ""
+  foreach {leaf driver} $leaf_drivers {
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $fx) + abs($dy - $fy)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set clock_pin [$flop findITerm CLK]
+  if {[$clock_pin getNet] ne $nearest} {
+    $clock_pin disconnect
+    $clock_pin connect $nearest
+  }
+  lappend touched $nearest
+  puts [format "eco: %s on %s, %.0f um from its buffer" [$flop getName] [$nearest getName] [um $best]]
+}
+
 set moved 0
 foreach inst $added {
   lassign [dict get $places $inst] x y
@@ -300,6 +337,37 @@ foreach net [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
+
+# REPAIR ON GLOBAL WIRES
+# Routed first and repaired after, the patch met 2.8 ns of negative slack and 388 pins over their
+# limits, and the routed rounds that mended most of it were undone for three shorts where the new
+# wires crowded a bank's corner: the stage ended at -0.23 ns (R23). The limits and setup are now
+# repaired on the global routes first, with the constraints read again so that the truncation
+# register's paths take their two periods. Base cells are held from resizing here, as they are
+# throughout the stage, so that only new cells change.
+estimate_parasitics -global_routing
+read_sdc $::env(FLOW_SDC)
+set_false_path -setup -from [get_ports $::constant_test_ports]
+set_propagated_clock [all_clocks]
+set base_held {}
+foreach inst $held {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend base_held $inst
+  }
+}
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental
+foreach inst $base_held {
+  $inst setDoNotTouch 0
+}
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
 detailed_route -output_drc $results/7_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
   -droute_end_iter $drt_iterations -verbose 1
 write_stage 7_eco_routed
