@@ -294,5 +294,33 @@ found there has its cover below.
        metal.
      - medium
      - ``make spare-access`` routes a net to every spare pin on the routed base with its wires
-       held. Keeping the base's wiring off the open pins is not yet done.
-     - R23: 16 of 3,652 pins without access on x9b, open
+       held. Keeping the base's wiring off the open pins was tried as met1 blockages 0.1 um
+       around each open spare pin during the base's detailed routing: on two trees (x10, x12)
+       the router then ended with 7,104 and 8,427 violations, where x12's tree without them
+       routed clean. It is not in the flow. A metal change whose spare is shut in must take
+       another of its kind in the island.
+     - R23: 16 of 3,652 pins without access on x9b, open; trials x10 and x12
+   * - SP-9
+     - A spare XOR with both inputs on one tie net got two contacts of that net 0.17 um apart,
+       where ct.2 asks 0.19; the router does not space cuts of one net.
+     - medium
+     - Input B of each spare XOR is tied high in the final stage, and only the tie nets are
+       routed again, so that the tree and the routed repairs stay as they were.
+     - R23: sign-off ``routing`` and ``drc`` on x9b (two markers) and on x13
+   * - SP-10
+     - Spare flops with open clock pins leave the placed DEF with 84 unclocked registers and 168
+       scan inputs untimed, and the early sign-off run fails ``constrained``.
+     - medium
+     - The placed DEF has the spare flops on the clock port's net; the stage's database keeps
+       them open for the tree builder. Connected in the database and taken off before the tree
+       was built, they changed the tree builder's result on the same placement (x10, x11).
+     - R23: ``make early`` (``constrained`` 19 of 19) on x10 and x13; CI step ``early``
+   * - SP-11
+     - The truncation ECO, routed first and repaired on routed wires only, does not close on a
+       base whose west end holds spare islands.
+     - high
+     - The ECO stage repairs limits and setup on global routes before detailed routing, with base
+       cells held, legalizes the truncation flops without padding and hangs each on the nearest
+       configuration leaf.
+     - R23: ECO stage logs of x9b (-0.228 ns) and e2 (+0.246 ns), sign-off ``slack``, ``clocks``,
+       ``power``, ``electrical`` and ``frozen`` of the ECO revision on e2

@@ -178,9 +178,26 @@ Truncation ECO on base 1.2
 From release 1.2 the truncation revision is rebuilt on the base with spare cells, by the same
 stage and under the same rules. It adds its own cells and does not use the spares: the truncation
 change is larger than the islands (``doc/plan.rst``, Spare cells), and the ECO revision has its own
-base masks anyway. The stage skips the spares, which are held with ``dont_touch``. Its
-constraints are read again only after the patch nets are routed, since they pick the port budgets'
-reference register on extracted wires.
+base masks anyway. The stage skips the spares, which are held with ``dont_touch``.
+
+On the first bases with spares the stage, which then routed the patch first and repaired it on
+routed wires only, ended 0.16 to 3.2 ns short (R23). After routing it met 2.8 ns of negative
+slack and 388 pins over their limits; the routed rounds that mended most of it left three shorts
+where the new wires crowded a list bank's corner and were undone, and the stage ended at
+-0.23 ns on the coefficient data pins. Two changes closed it on the same base (R23, trials e1 and
+e2):
+
+* The limits and setup are repaired on the global routes before detailed routing, with the
+  constraints read again on those estimates so that the truncation register's paths take their
+  two periods. Base cells are held from resizing during that repair, so only new cells change.
+  The routed repair then starts from +0.15 ns and 16 pins over their limits (trial e2).
+* The truncation flops are legalized without the padding of one site on each side, and each
+  goes onto the configuration leaf whose buffer lies nearest to where it landed. Taken in turn,
+  one flop hung 90 um from its leaf buffer and took that leaf's clock pins to 169 ps at tt,
+  over the limit of 150.
+
+The routed repair reads the constraints once more on extracted wires, which pick the port
+budgets' reference register as sign-off does.
 
 Metal revision
 ==============

@@ -213,6 +213,61 @@ was not run.
 ``make metal-xor`` on x9b found mcon, met1, via, met2, via2, met3, via3 and met4 changed (8 of 51
 layers), all allowed.
 
+Closing the base and the ECO stage: trials x10 to x13, e1 and e2
+----------------------------------------------------------------
+
+The project's CI failed its ``early`` step on the flow of x9b: the placed DEF had the 84 spare
+flops with open clock pins, so ``constrained`` found 84 unclocked registers and 168 scan inputs
+behind them untimed (14 of 19 items). Four changes were tried against that, the two ct.2 markers
+and the shut-in spare pins:
+
+* x10: the spare flops connected to the clock port's net at the end of the placement stage and
+  taken off again at the start of the tree stage, XOR input B tied high when the spares are
+  made, and met1 blockages 0.1 um around every open spare pin (6,216 over 1,260 pins) while the
+  base is routed. ``make early`` passed (``constrained`` 19 of 19). The XOR change moved the
+  mirroring of 1,084 cells, the tree builder built another tree (63 spare flops kept, not 62),
+  and detailed routing stopped at 7,104 violations, most in the list-bank mouths at y = 1333 um
+  and 42 where a blockage took the tracks.
+* x11: the XOR change made after the last placement step instead, no blockages. The placement
+  equalled x9's (0 of 134,950 components differ in the placed DEF), yet the tree did not: 5,217
+  clock buffers and 15 levels against 4,827 and 13. Connecting and removing the 84 clock pins in
+  the database before the tree was enough to change the tree builder's result. The layout routed
+  clean (flow +0.162 ns) but failed ``electrical`` on five pins (a clock gate's clock pin at
+  0.896 ns, a list bank's address at 0.902 ns, limit 0.75).
+* x12: x11's tree with the blockages of x10: detailed routing stopped at 8,427 violations. The
+  blockages are not in the flow, and hazard SP-8 stays open.
+* x13 (commit ``8f6a134``): the stage's database stays as x9b's, the spare flops are on the clock
+  port's net in the placed DEF only, and input B of each spare XOR goes to its unit's high tie
+  net in the final stage after the routed repairs, with only the 168 tie nets routed again (a
+  unit whose flop the tree stage removed gets its high net back). The placed database equalled
+  x9b's byte for byte, so the tree and route stages were x9b's; the final stage's slack was x9b's
+  (+0.015 ns). ``make early``, ``make ci-floorplan-check`` and ``make ci-check-faults`` (33 of
+  33) passed on it.
+
+The ECO stage on x9b's base ended at -0.228 ns with 118 pins over their limits, since the routed
+repair undid its rounds for three shorts at a list bank's corner (628.98, 1161.88). In e1 and e2
+the stage repaired limits and setup on the global routes before detailed routing (commit
+``7f3e5c0``):
+
+=====  ==================================================  ==========  ======================
+trial  ECO stage                                           flow slack  sign-off sub-run
+=====  ==================================================  ==========  ======================
+e1     repair on global routes, base cells held            +0.196 ns   ``clocks`` fails:
+                                                                       truncation_q[2]/CLK
+                                                                       169 ps at tt (150),
+                                                                       six pins of its leaf
+e2     e1, truncation flops without padding, each on the   +0.246 ns   ``slack``, ``clocks``,
+       configuration leaf whose buffer is nearest                      ``power``,
+                                                                       ``electrical``,
+                                                                       ``frozen`` pass
+=====  ==================================================  ==========  ======================
+
+In e1 one truncation flop hung 90 um from its leaf buffer. In e2 the four lie 51, 98, 53 and
+43 um from theirs. e2's ECO revision on x9b's base: setup +0.367 ns, hold +0.100 ns, mean clock
+arrival 4.808 ns, clock pin slew 142.0 ps, workload 230.486 mW and clock network 37.068 mW. The
+ECO revision's limits are 228.692 + 1.773 = 230.465 mW and 35.826 + 1.234 = 37.060 mW, so e2 is
+0.021 mW and 0.008 mW over them; the specification's caps (231.2 and 38.1 mW) hold.
+
 Not run
 -------
 
