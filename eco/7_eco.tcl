@@ -356,9 +356,12 @@ foreach inst $held {
     lappend base_held $inst
   }
 }
+# Setup is repaired here without the routed stages' margin: with it, the repair put 111 buffers
+# on base paths that the routed base had closed and that stood within 0.25 ns only on these
+# estimates (trial x13). The routed repair below keeps the margin.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+repair_timing -setup -skip_last_gasp
 detailed_placement
 global_route -end_incremental
 foreach inst $base_held {
