@@ -299,14 +299,15 @@ found there has its cover below.
        the router then ended with 7,104 and 8,427 violations, where x12's tree without them
        routed clean. It is not in the flow. A metal change whose spare is shut in must take
        another of its kind in the island.
-     - R23: 16 of 3,652 pins without access on x9b, open; trials x10 and x12
+     - R23: 16 of 3,652 pins without access on x9b, trials x10 and x12; R24: 15 on the
+       release layout, open
    * - SP-9
      - A spare XOR with both inputs on one tie net got two contacts of that net 0.17 um apart,
        where ct.2 asks 0.19; the router does not space cuts of one net.
      - medium
      - Input B of each spare XOR is tied high in the final stage, and only the tie nets are
        routed again, so that the tree and the routed repairs stay as they were.
-     - R23: sign-off ``routing`` and ``drc`` on x9b (two markers) and on x13
+     - R23: sign-off ``routing`` and ``drc`` on x9b (two markers) and on x13; R24 record
    * - SP-10
      - Spare flops with open clock pins leave the placed DEF with 84 unclocked registers and 168
        scan inputs untimed, and the early sign-off run fails ``constrained``.
@@ -322,5 +323,5 @@ found there has its cover below.
      - The ECO stage repairs limits and setup on global routes before detailed routing, with base
        cells held, legalizes the truncation flops without padding and hangs each on the nearest
        configuration leaf.
-     - R23: ECO stage logs of x9b (-0.228 ns) and e2 (+0.246 ns), sign-off ``slack``, ``clocks``,
+     - R23: ECO stage logs of x9b (-0.228 ns), e2 (+0.246 ns) and e3, R24's whole ECO run; sign-off ``slack``, ``clocks``,
        ``power``, ``electrical`` and ``frozen`` of the ECO revision on e2

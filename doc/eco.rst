@@ -260,39 +260,37 @@ DEF and keeps ``base_layers`` (the same cells in the same places, fill too), por
 order, the outline and the clock tree, with met5 and via4 unchanged. ``equiv`` and ``rtl`` compare
 with the patched sources, and every other check has the base's targets.
 
-State of the metal revision
----------------------------
+Results of release 1.2
+----------------------
 
-The metal revision is not yet signed off, since base 1.2 and the truncation revision are not
-(R23). On trial x9b of R23, the flow at the head of ``main``:
+The three revisions of release 1.2 were recorded by R24 (``runs/r24_release.rst``) on a clean
+build of commit ``0ee1cbd``, each with ``SIGNOFF PASS`` in its whole sign-off run. The metal
+revision on base 1.2:
 
 =================================  =========================================================
-figure                             value (R23, trial x9b)
+figure                             value (R24)
 =================================  =========================================================
 registers whose next state         ``u_parser.flags_q[0]``, ``u_parser.irq_q``
 changes
 island, distance                   ``west_1``, 50 um from the registers of the patch
 spares used                        13 (7 NOR, 3 NAND, 1 inverter, 2 muxes); 51 left in
-                                   ``west_1``, 1,309 left in the base
+                                   ``west_1``
 nets changed                       30, 13 of them new, none removed; the DEF comparison
                                    lists exactly these
 sign-off ``frozen``                0 cells added, removed, moved or resized, 30 nets
                                    rerouted; base layers, ports, pins and their order,
                                    outline, clock tree, met5 and via4 unchanged
-sign-off ``equiv``,                pass; ``slack`` setup +0.015 ns, hold +0.001 ns
-``structure``, ``crossings``,
-``slack``, ``electrical``
-setup at ss, new paths             +2.585 ns at ``flags_q[0]``, +1.568 ns at ``irq_q``
-                                   (the stage's own extracted timing)
-hold at ss, new paths              +0.446 and +0.415 ns
+whole sign-off run                 ``SIGNOFF PASS``, 29 passed; setup +0.014 ns at ss, hold
+                                   +0.0009 ns at ff, 230.341 mW, 37.003 mW
 own proofs                         metal synthesis EQUIVALENT to the patched RTL; metal
-                                   layout EQUIVALENT to the metal synthesis
+                                   layout EQUIVALENT to the metal synthesis (R23, x9b)
 =================================  =========================================================
 
-On trial x4 ``make metal-xor`` found mcon, met1, via, met2, via2 and met3 changed, 6 of 51 layers,
-and nothing else. The metal revision's bench, with the fill run, passes in sign-off's ``bench``
-(``make ci-metal-function``).
-
-The truncation revision does not yet close on base 1.2. Its four flops belong beside the
-configuration register, where the west islands now stand, and its stage ends between -0.16 and
--3.2 ns on the trial bases, -0.23 ns on x9b (R23).
+The truncation revision on base 1.2 adds 681 cells and removes one, moves and resizes none:
+setup +0.129 ns at ss, hold +0.100 ns at ff, 230.460 mW on the workload and 37.058 mW of clock
+network power, ``SIGNOFF PASS`` with 29 checks passed. In the metal revision sign-off's mutation
+check left one mutant surviving, the lost reset of lane 1's ``lane_idle`` (29 of 30, control 20 of
+20, passing), the same mutant that survived in the ECO revision up to R20. No test was added: by R16's
+reasoning no port can see it, and R22's mutation check proved it equivalent in the base and
+ECO revisions, but neither the project's own proof (``make eco-mutant-proof``) nor this run's
+check decided it for the metal revision. It is listed as a weak spot.

@@ -31,7 +31,7 @@ leaves all of them unchanged, which the ``frozen`` check of R22 compares.
 Revisions of release 1.2
 ------------------------
 
-Release 1.2, in preparation (``doc/release.rst``), adds spare cells to the base and a third
+Release 1.2 (``doc/release.rst``) adds spare cells to the base and a third
 revision, the metal revision, which reads packet type 0 as fill. The three revisions differ in
 their masks as follows:
 

@@ -186,13 +186,15 @@ Known limits of the views
 * The SDC files are resolved for each mode. Their port delays use a reference register picked at
   tt, while sign-off picks one for each corner.
 
-Release 1.2, in preparation
----------------------------
+Release 1.2
+-----------
 
-Release 1.2 is to add spare cells to the base and a third revision, the metal revision, whose
-fill change is made on metal and contact layers only (``doc/plan.rst``, Spare cells;
-``doc/eco.rst``, Metal revision). It is not released: the truncation revision does not yet close on base 1.2, no whole sign-off
-of the three revisions and no record run was made (R23). Release 1.1 stands.
+Release 1.2 adds spare cells to the base and a third revision, the metal revision, whose fill
+change is made on contact and metal layers only (``doc/plan.rst``, Spare cells; ``doc/eco.rst``,
+Metal revision). Its figures were recorded by R24 (``runs/r24_release.rst``) on a clean build of
+the candidate commit ``0ee1cbd``: ``SIGNOFF PASS`` for the base (28 passed), the ECO revision
+(29 passed) and the metal revision (29 passed). The record commit ``da60659`` is the release
+commit; the release run from a clean clone of it is in R24.
 
 ==========================================================  ================================
 change since 1.1                                            commits
@@ -200,31 +202,46 @@ change since 1.1                                            commits
 spare islands after global placement, spare flops on        ``9c5273f``, ``6c8020f``,
 existing leaves after the tree, ``make spare-cost`` and     ``a8744b9``, ``b27ceba``
 ``make spare-access``
+spare flops on the clock port's net in the placed DEF,      ``8f6a134``
+spare XOR input B tied high in the final stage
 port budgets' reference picked after a wire estimate, and   ``9c5273f``, ``a8744b9``
 on extracted wires in the ECO stage
 bridges and lane feeds held to a slew on the estimates,     ``9c5273f``, ``a8744b9``
 setup margin 0.25 ns, final hold margin 0.13 ns             ``b27ceba``, ``55eff56``
+ECO stage: repair on global routes before detailed          ``7f3e5c0``, ``0ee1cbd``
+routing, truncation flops on the nearest configuration
+leaf
 metal revision: ``eco/fill.patch``, the metal stage, the    ``2a348a7``, ``b3182b4``
 DEF splice and comparison, the layer XOR, its sign-off
 configuration
 ==========================================================  ================================
 
-Figures of 1.1 and of the best trial of base 1.2 so far (x9b, the flow of ``b27ceba`` and
-``55eff56``), from a partial sign-off run for the trial (``slack``, ``clocks``, ``power``,
-``electrical``, all passed):
-
 ===============================  =====================  =========================
-figure                           1.1, base (R22)        1.2 trial x9b (R23)
+figure                           1.1, base (R22)        1.2, base (R24)
 ===============================  =====================  =========================
-setup at ss                      +0.221 ns              +0.015 ns
-hold at ff                       +0.068 ns              +0.002 ns
+setup at ss                      +0.221 ns              +0.014 ns
+hold at ff                       +0.068 ns              +0.001 ns
 mean clock arrival at ss         4.826 ns               4.800 ns
 register clock pin slew at tt    147.4 ps               141.9 ps
-clock network power              35.8 mW                37.0 mW (limit 37.01)
-power on the workload            228.6 mW               230.3 mW (limit 230.36)
-spare cells                      none                   1,322 and 84 tie cells
+clock network power              35.8 mW                37.003 mW (limit 37.006)
+power on the workload            228.6 mW               230.340 mW (limit 230.359)
+ECO revision: workload, clock    228.7, 35.8 mW         230.460, 37.058 mW (limits
+                                                        230.465, 37.060)
+spare cells                      none                   1,322 (62 flops) and 84 tie
+                                                        cells
 ===============================  =====================  =========================
 
-The power limits are 1.1's figures plus the spares' allowance, measured before routing (R23).
-Both goals of this release are met on the trial: a mean clock arrival of at most 4.90 ns at ss and
+The power limits are 1.1's figures plus the spares' allowance, measured before routing (R23);
+the specification's caps (231.1 and 231.2 mW, 38.1 mW) are met with about 0.8 and 1.0 mW to
+spare. Both goals of this release are met: a mean clock arrival of at most 4.90 ns at ss and
 register clock pin slew of at most 145 ps at tt.
+
+Open items of release 1.2:
+
+* Margins are thin: hold at ff +1 ps and setup at ss +14 ps in the base, and the power limits met
+  by 0.002 to 0.019 mW, while the tree builder's result moves by about 2 mW and 0.4 ns between
+  small changes of its input (R23).
+* 15 of the 3,652 spare pins have no access point on the routed base (``make spare-access``,
+  hazard SP-8). A metal change that needs one of those spares must take another of its kind.
+* The truncation revision does not use the spares; a change of its size would not fit the
+  islands (``doc/plan.rst``).

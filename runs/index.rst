@@ -38,9 +38,12 @@ R21    clock tree, third attempt   GDS, ECO stage   +0.221    0          +0.068 
        (candidate B; A to F)
 R22    release 1.1, record and     GDS, ECO GDS     +0.221    0          +0.068     0          0          1.26
        release (ECO +0.232)
-R23    spare cells, metal          GDS, ECO stage,  -0.072,   n/a        +0.009,    0          not run    n/a
-       revision (trials b1 to x9)  metal GDS        best      n/a        best
-                                                    +0.312               +0.083
+R23    spare cells, metal          GDS, ECO stage,  -0.072,   n/a        +0.009,    0          0 (x13)    n/a
+       revision (trials b1 to      metal GDS        best      n/a        best
+       x13, e1 to e3)                               +0.312               +0.083
+R24    release 1.2, record and     GDS, ECO GDS,    +0.014    0          +0.001     0          0          1.28
+       release (ECO +0.129,        metal GDS
+       metal +0.014)
 =====  ==========================  ===============  ========  =========  =========  =========  =========  ===========
 
 Records: ``r01_sizing.rst``, ``r02_first_layout.rst``, ``r03_first_signoff_timing.rst``,
@@ -49,7 +52,7 @@ Records: ``r01_sizing.rst``, ``r02_first_layout.rst``, ``r03_first_signoff_timin
 ``r10_placement_repair.rst``, ``r11_clock_repeaters.rst``, ``r12_release.rst``,
 ``r13_eco_stage.rst``, ``r14_eco_signoff.rst``, ``r15_base_limits.rst``, ``r16_eco_closure.rst``,
 ``r17_release.rst``, ``r18_review.rst``, ``r19_clock_tree.rst``, ``r20_release.rst``,
-``r21_clock_tree.rst``, ``r22_release.rst``, ``r23_spares.rst``. R06 to R08 give
+``r21_clock_tree.rst``, ``r22_release.rst``, ``r23_spares.rst``, ``r24_release.rst``. R06 to R08 give
 the flow's own figures on extracted wires and the router's marker count. The layout of R07 also
 had a whole sign-off run, whose figures its record gives. R10 and R11 were judged by sign-off's
 ``slack``, ``electrical``, ``clocks`` and (R10) ``antenna`` checks alone. ``signoff.csv`` holds the
@@ -60,4 +63,7 @@ revisions with ``--record`` on a clean build of release 1.0.1, whose layouts are
 partial sign-off runs (its record names the checks). R22 recorded release 1.1's figures with
 ``--record`` on a clean build of the candidate commit, which changed ``signoff.csv``, and released
 from the commit that holds them. R23's trials were judged by partial sign-off runs (``slack``,
-``clocks``, ``power``, ``electrical``, and on one trial ``structure``, ``equiv`` and ``crossings``).
+``clocks``, ``power``, ``electrical``, and on one trial ``structure``, ``equiv`` and ``crossings``). Trial x13's
+base also had a whole sign-off run (28 passed, ``record`` failing against 1.1's figures). R24
+recorded release 1.2's figures of all three revisions with ``--record`` on a clean build of the
+candidate commit, which changed ``signoff.csv``, and released from the commit that holds them.

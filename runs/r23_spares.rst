@@ -260,6 +260,8 @@ e2     e1, truncation flops without padding, each on the   +0.246 ns   ``slack``
        configuration leaf whose buffer is nearest                      ``power``,
                                                                        ``electrical``,
                                                                        ``frozen`` pass
+e3     e2 on x13's base, setup on the global routes        +0.257 ns   the same five pass
+       repaired without the 0.25 ns margin
 =====  ==================================================  ==========  ======================
 
 In e1 one truncation flop hung 90 um from its leaf buffer. In e2 the four lie 51, 98, 53 and
@@ -268,9 +270,21 @@ arrival 4.808 ns, clock pin slew 142.0 ps, workload 230.486 mW and clock network
 ECO revision's limits are 228.692 + 1.773 = 230.465 mW and 35.826 + 1.234 = 37.060 mW, so e2 is
 0.021 mW and 0.008 mW over them; the specification's caps (231.2 and 38.1 mW) hold.
 
+On x13's base the stage of e2 gave 230.471 mW and 37.057 mW (setup +0.335 ns), still 0.006 mW
+over the workload limit. Its repair on the global routes had put 111 buffers on 18 base paths
+that the routed base had closed and that stood within the 0.25 ns margin only on the estimates.
+Without the margin there (e3, commit ``0ee1cbd``; the routed repair keeps it) it put 56, and the
+revision came to 230.460 mW and 37.058 mW, setup +0.129 ns, hold +0.100 ns, with ``slack``,
+``clocks``, ``power``, ``electrical`` and ``frozen`` passing.
+
+A whole sign-off run of x13's base (``-j 6``, without ``--record``) passed 28 checks, ``routing``
+and ``drc`` among them, and failed only ``record`` against 1.1's setup figure (+0.014 against
++0.221 ns). Its figures: 230.340 mW, 37.003 mW, mean 4.800 ns, clock pins 141.9 ps. R24 recorded
+this layout.
+
 Not run
 -------
 
-No record run, ``make signoff`` or ``make release`` was made on any trial. The metal revision's
-configuration ran the checks named above only. The ECO revision's sign-off was not run on any
-trial, since its stage did not close.
+No record run, ``make signoff`` or ``make release`` was made on any trial; R24 made them. The metal
+revision's configuration ran the checks named above only on the trials. The ECO revision's
+sign-off ran as the five checks named above on e1, e2 and e3, and whole only in R24.
