@@ -112,7 +112,8 @@ mouth  release 1.1 (R22)      trial x4
 4      100% (141) / 85% (5)   98% (40) / 82% (4)
 =====  =====================  =====================
 
-``doc/images/layout_spares.png`` is trial x4's layout (``make pictures``).
+Trial x4's layout picture was the first ``doc/images/layout_spares.png``; R24 replaced it with the
+release build's.
 
 Spare cost
 ----------
