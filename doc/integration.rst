@@ -48,8 +48,9 @@ metal         mcon, met1 to met4 and via to via3     ``frozen`` with ``base_laye
 
 All three share the outline, pins, power grid, macros and clock tree. ``make metal-views`` writes
 the metal revision's views into ``build/metal/handoff/``, from its own database and constraints.
-Its pins and obstructions are the base's, since no pin net is rerouted by the fill change, but the
-LEF files of base 1.2 and the metal revision have not yet been compared line for line.
+Its pins and obstructions are the base's, since no pin net is rerouted by the fill change: in
+R24's release build the two abstract LEF files hold the same 169 pins, each with the same text,
+and the same obstructions and header, and differ only in the order of the pins.
 
 Views
 -----

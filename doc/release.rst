@@ -194,7 +194,8 @@ change is made on contact and metal layers only (``doc/plan.rst``, Spare cells; 
 Metal revision). Its figures were recorded by R24 (``runs/r24_release.rst``) on a clean build of
 the candidate commit ``0ee1cbd``: ``SIGNOFF PASS`` for the base (28 passed), the ECO revision
 (29 passed) and the metal revision (29 passed). The record commit ``da60659`` is the release
-commit; the release run from a clean clone of it is in R24.
+commit. From a clean clone of it ``make signoff`` and the release bars gave ``SIGNOFF PASS`` for all
+three revisions (R24), and their final DEF files equal the record's.
 
 ==========================================================  ================================
 change since 1.1                                            commits

@@ -120,4 +120,38 @@ revisions (``make THREADS=8 gds eco-gds eco-src metal-gds``) while the record ra
 files equal the record's. It was brought to the release commit ``da60659``, which changes
 ``runs/signoff.csv`` alone, so nothing was built again, and ran ``make THREADS=8 signoff``. The
 release bars ran from a second clean clone of ``da60659`` on the first clone's build folder, as
-``make release`` runs them, each once its revision's GDS stood.
+``make release`` runs them, one beside ``make signoff`` at a time::
+
+    signoff run signoff/zerotree_decoder.toml -j 6 -D build=relB/build \
+        -D views=relB/build/views --release --out r24_base_release
+    signoff run signoff/zerotree_decoder_eco.toml -j 6 -D build=relB/build \
+        -D views=relB/build/views --release --out r24_eco_release
+    signoff run signoff/zerotree_decoder_metal.toml -j 6 -D build=relB/build \
+        -D views=relB/build/views --release --out r24_metal_release
+
+The metal revision's design file was written first with ``make THREADS=8 metal-src``, since the
+build had only run ``metal-gds``; ``make signoff`` would have written it before its metal step.
+
+==============================  ===================  ===================  ===================
+run                             base                 ECO                  metal
+==============================  ===================  ===================  ===================
+``make signoff``, whole         SIGNOFF PASS,        SIGNOFF PASS,        SIGNOFF PASS,
+sign-off run                    29 passed            30 passed            30 passed
+release bars (``--release``)    SIGNOFF PASS,        SIGNOFF PASS,        SIGNOFF PASS,
+                                29 passed,           30 passed,           30 passed,
+                                ``record`` 17 of 17  ``record`` 19 of 19  ``record`` 17 of 17
+own checks in ``make signoff``  all pass             all pass             all pass
+==============================  ===================  ===================  ===================
+
+Not applicable: ``lock``, ``rebuilt``, ``levels``, ``faults``, and ``frozen`` for the base. Every
+recorded figure was met again exactly. The own checks in ``make signoff``: the twelve bench runs,
+30 runs from random start states, the unit tests and the own checks' planted faults (34 of 34),
+the scan shift of all 16 chains (1,437 to 1,443 flops, spread 0.42%) and the reset check of the
+RTL and of each revision's netlist, the route checks, both equivalence proofs of each revision
+(EQUIVALENT), the views of each revision with their check, ``make compare-views``, the
+floorplan check, the 33 planted faults of the placed DEF and the power feed points. For the metal
+revision also the layer XOR (8 of 51 layers differ, none outside the allowed ones) and the
+planted stop (``metal change: no island within ...``).
+
+The base and metal revisions' abstract LEF files hold the same 169 pins, each with the same text,
+the same obstructions and the same header; only the order of the pins differs.
