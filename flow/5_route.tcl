@@ -9,7 +9,6 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $results/5_route_congestion.rpt -verbose
 write_guides $results/5_route.guide
-source [file join [file dirname [info script]] channel_usage.tcl]
 
 # REPAIR ON GLOBAL WIRES
 estimate_parasitics -global_routing

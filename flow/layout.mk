@@ -46,11 +46,16 @@ pictures: $(PNR)/3_place.def
 .PHONY: pictures
 
 # LAYOUT REPORTS
-# Lane regions and clock arrivals after placement and the tree, the channel map after global route.
-layout-reports: $(PNR)/5_route.odb
+# Lane regions and clock arrivals after placement and the tree. The channel map and its table come
+# from a global route of the final database in a session of its own (flow/reports/channel_usage.tcl).
+layout-reports: $(PNR)/6_final.odb
 	FLOW_VIEWS=$(FLOW_VIEWS) python3 flow/region_report.py $(PNR)/3_place.def --out $(PNR)/regions.txt
 	python3 flow/clock_report.py $(PNR)/4_cts_clock.tsv --out $(PNR)/clock.txt
-	python3 flow/channel_map.py $(PNR)/5_route_usage.tsv $(PNR)/floorplan.tcl \
+	mkdir -p $(PNR)/logs
+	rm -f $(PNR)/6_final_usage.tsv
+	USAGE_TABLE=$(abspath $(PNR)/6_final_usage.tsv) \
+		$(call PNR_RUN,flow/reports/channel_usage.tcl,$(PNR)/logs/channel_usage.log)
+	python3 flow/channel_map.py $(PNR)/6_final_usage.tsv $(PNR)/floorplan.tcl \
 		--table $(PNR)/channel_usage.txt --png $(PNR)/channel_usage.png
 
 .PHONY: layout-reports

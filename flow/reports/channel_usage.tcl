@@ -1,12 +1,23 @@
-# GLOBAL ROUTE USAGE
-# One line for each routing tile and signal layer with its capacity and usage, for the channel map.
+source [file join [file dirname [info script]] .. setup.tcl]
+
+# GLOBAL-ROUTE USAGE OF THE FINAL DATABASE
+# The final base database, with every repair cell, diode and spare, is global routed in this
+# session with the route stage's layers and adjustments, and nothing is written back. One line for
+# each routing tile and signal layer with its capacity and usage, for flow/channel_map.py.
+load_stage 6_final 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose
+
 set grid [[ord::get_db_block] getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
 set die [[ord::get_db_block] getDieArea]
 lappend grid_x [$die xMax]
 lappend grid_y [$die yMax]
-set usage_file [open $results/5_route_usage.tsv w]
+set usage_file [open $::env(USAGE_TABLE) w]
 puts $usage_file "layer\tx0\ty0\tx1\ty1\tcapacity\tusage"
 foreach layer_name {met1 met2 met3 met4} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -21,3 +32,4 @@ foreach layer_name {met1 met2 met3 met4} {
   }
 }
 close $usage_file
+puts "channel usage: [expr {([llength $grid_x] - 1) * ([llength $grid_y] - 1)}] tiles on 4 layers written"
