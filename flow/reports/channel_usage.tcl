@@ -5,16 +5,40 @@ source [file join [file dirname [info script]] .. setup.tcl]
 # session with the route stage's layers and adjustments, and nothing is written back. One line for
 # each routing tile and signal layer with its capacity and usage, for flow/channel_map.py.
 load_stage 6_final 1
+
+# The global router skips every net that already has wires, so the signal wires are taken off
+# first. The guides of the stage's last global route go too, so that a skipped net has none.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    $net clearGuides
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -verbose
 
-set grid [[ord::get_db_block] getGCellGrid]
+# STOP ON UNROUTED NETS
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "channel usage: $unrouted nets have no global route"
+}
+
+set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
-set die [[ord::get_db_block] getDieArea]
+set die [$block getDieArea]
 lappend grid_x [$die xMax]
 lappend grid_y [$die yMax]
 set usage_file [open $::env(USAGE_TABLE) w]
