@@ -237,6 +237,11 @@ the specification's caps (231.1 and 231.2 mW, 38.1 mW) are met with about 0.8 an
 spare. Both goals of this release are met: a mean clock arrival of at most 4.90 ns at ss and
 register clock pin slew of at most 145 ps at tt.
 
+The channel map of the final base database comes from a global route of that database in R25
+(``runs/r25_channel_usage.rst``), whose build has R24's layouts. The list-bank mouths 1 and 3
+stay over the global router's capacity on met2 and met4 (118% and 113% on met2), which the
+detailed router closes.
+
 Open items of release 1.2:
 
 * Margins are thin: hold at ff +1 ps and setup at ss +14 ps in the base, and the power limits met

@@ -44,6 +44,9 @@ R23    spare cells, metal          GDS, ECO stage,  -0.072,   n/a        +0.009,
 R24    release 1.2, record and     GDS, ECO GDS,    +0.014    0          +0.001     0          0          1.28
        release (ECO +0.129,        metal GDS
        metal +0.014)
+R25    channel usage of the final  GDS, ECO GDS,    +0.014    0          +0.001     0          0          1.28
+       base database (layouts      metal GDS
+       equal to R24's)
 =====  ==========================  ===============  ========  =========  =========  =========  =========  ===========
 
 Records: ``r01_sizing.rst``, ``r02_first_layout.rst``, ``r03_first_signoff_timing.rst``,
@@ -52,7 +55,8 @@ Records: ``r01_sizing.rst``, ``r02_first_layout.rst``, ``r03_first_signoff_timin
 ``r10_placement_repair.rst``, ``r11_clock_repeaters.rst``, ``r12_release.rst``,
 ``r13_eco_stage.rst``, ``r14_eco_signoff.rst``, ``r15_base_limits.rst``, ``r16_eco_closure.rst``,
 ``r17_release.rst``, ``r18_review.rst``, ``r19_clock_tree.rst``, ``r20_release.rst``,
-``r21_clock_tree.rst``, ``r22_release.rst``, ``r23_spares.rst``, ``r24_release.rst``. R06 to R08 give
+``r21_clock_tree.rst``, ``r22_release.rst``, ``r23_spares.rst``, ``r24_release.rst``,
+``r25_channel_usage.rst``. R06 to R08 give
 the flow's own figures on extracted wires and the router's marker count. The layout of R07 also
 had a whole sign-off run, whose figures its record gives. R10 and R11 were judged by sign-off's
 ``slack``, ``electrical``, ``clocks`` and (R10) ``antenna`` checks alone. ``signoff.csv`` holds the
@@ -66,4 +70,6 @@ from the commit that holds them. R23's trials were judged by partial sign-off ru
 ``clocks``, ``power``, ``electrical``, and on one trial ``structure``, ``equiv`` and ``crossings``). Trial x13's
 base also had a whole sign-off run (28 passed, ``record`` failing against 1.1's figures). R24
 recorded release 1.2's figures of all three revisions with ``--record`` on a clean build of the
-candidate commit, which changed ``signoff.csv``, and released from the commit that holds them.
+candidate commit, which changed ``signoff.csv``, and released from the commit that holds them. R25 rebuilt R24's
+layouts byte for byte and judged them by sign-off's ``clocks`` check alone; its other columns repeat
+R24's.

@@ -97,20 +97,10 @@ that run shows nothing about the planted blockage. Hazard SP-8 stays open.
 Pictures and mouths
 -------------------
 
-``make pictures`` and ``make layout-reports`` of the release build drew ``doc/images/layout.png``,
-``doc/images/layout_spares.png`` and ``doc/images/channel_usage.png``. Global-route usage of the
-list-bank mouths on met2 / met4 against capacity, tiles over capacity in brackets:
-
-=====  =====================  =====================
-mouth  release 1.1 (R22)      release 1.2 (R24)
-=====  =====================  =====================
-1      119% / 107%            122% (798) / 108% (753)
-2      92% / 70%              90% (35) / 68% (7)
-3      114% / 105%            113% (740) / 105% (384)
-4      100% / 85%             98% (100) / 82% (3)
-=====  =====================  =====================
-
-The detailed router closes them with no marker (``routing``, ``drc``).
+``make pictures`` of the release build drew ``doc/images/layout.png`` and
+``doc/images/layout_spares.png``. The channel map and the mouth table that ``make layout-reports``
+drew here came from the route stage's first global route, not from the final database. R25 draws
+them from the final base database of a build whose layouts equal these.
 
 Release
 -------
