@@ -203,8 +203,8 @@ Metal revision
 ==============
 
 The metal revision reads a packet of type 0 as fill. A fill packet is dropped through its last
-word like an unknown packet, but it sets no flag, raises no ``irq``, is no barrier and changes
-nothing else. Types 4 to 15 stay unknown and set flag 0. The base and truncation revisions keep
+word like an unknown packet, and like one it is no barrier, but it sets no flag, raises no
+``irq`` and changes nothing else. Types 4 to 15 stay unknown and set flag 0. The base and truncation revisions keep
 type 0 as unknown.
 
 The change is ``eco/fill.patch`` over the base sources: the unknown-flag term of the parser

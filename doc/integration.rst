@@ -2,43 +2,31 @@ Integration notes
 =================
 
 The decoder is one flat hard block in sky130hd with fifteen SRAM macros inside. This note gives
-what the chip needs to place, supply, clock and test it, for both revisions. The ports and their
-behaviour are in the interface document, and the timing budgets in the specification.
+what the chip needs to place, supply, clock and test it, for each revision of release 1.2. The
+ports and their behaviour are in the interface document, and the timing budgets in the
+specification.
 
-Two revisions are delivered. They share the outline, pins, power grid, macros and clock tree, and
-differ only in the truncation field of the configuration word.
+Three revisions are delivered. They share the outline, pins, power grid, macros and clock tree.
+The truncation (ECO) revision adds the truncation field of the configuration word, and the metal
+revision reads packet type 0 as fill (``doc/eco.rst``).
 
-========  =====================================  ==================================  ================
-revision  layout                                 sign-off                            state
-========  =====================================  ==================================  ================
-base      ``make gds`` at commit                 R22 (``runs/r22_release.rst``)      signed off
-          ``41389cd``
-ECO       ``make eco-gds`` at commit             R22 (``runs/r22_release.rst``)      signed off
-          ``41389cd``, ``eco/7_eco.tcl``
-          on the routed base database
-========  =====================================  ==================================  ================
+============  =====================================  ==================================  ===========
+revision      layout                                 sign-off                            state
+============  =====================================  ==================================  ===========
+base          ``make gds`` at commit ``da60659``     R24 (``runs/r24_release.rst``)      signed off
+truncation    ``make eco-gds`` at commit             R24 (``runs/r24_release.rst``)      signed off
+(ECO)         ``da60659``, ``eco/7_eco.tcl`` on the
+              routed base database
+metal         ``make metal-gds`` at commit           R24 (``runs/r24_release.rst``)      signed off
+              ``da60659``, ``eco/8_metal.tcl`` on
+              the routed base database
+============  =====================================  ==================================  ===========
 
-Release 1.1 has a new clock tree and otherwise the outline, pins, power grid and macro placement
-of release 1.0.1. The LEF of ``make views`` keeps 1.0.1's size,
-pins and obstructions line for line, but the antenna figures of its pins (``ANTENNAPARTIALMETAL*``
-and the like, 523 lines) differ, since the block's own wires to the port buffers were routed
-anew. The chip's antenna check must take the new LEF (R22).
-
-Figures below come from the run that the text names. Pin positions and straps were read from
-release 1.0's final DEF (R12), and release 1.1's floorplan stage places them as before. The ECO
-leaves all of them unchanged, which the ``frozen`` check of R22 compares.
-
-Revisions of release 1.2
-------------------------
-
-Release 1.2 (``doc/release.rst``) adds spare cells to the base and a third
-revision, the metal revision, which reads packet type 0 as fill. The three revisions differ in
-their masks as follows:
+Their masks differ from the base as follows:
 
 ============  =====================================  =========================================
 revision      masks against the base                 checked by
 ============  =====================================  =========================================
-base          the base's own                         sign-off of the base
 truncation    every layer: cells are added and       ``frozen`` (placement, clock tree, pins,
 (ECO)         rewired, fill is laid again            outline, met5 and via4 kept)
 metal         mcon, met1 to met4 and via to via3     ``frozen`` with ``base_layers``;
@@ -46,11 +34,18 @@ metal         mcon, met1 to met4 and via to via3     ``frozen`` with ``base_laye
               are the base's
 ============  =====================================  =========================================
 
-All three share the outline, pins, power grid, macros and clock tree. ``make metal-views`` writes
-the metal revision's views into ``build/metal/handoff/``, from its own database and constraints.
-Its pins and obstructions are the base's, since no pin net is rerouted by the fill change: in
-R24's release build the two abstract LEF files hold the same 169 pins, each with the same text,
-and the same obstructions and header, and differ only in the order of the pins.
+``make metal-views`` writes the metal revision's views into ``build/metal/handoff/``, from its own
+database and constraints. Its pins and obstructions are the base's, since no pin net is rerouted
+by the fill change: in R24's release build the two abstract LEF files hold the same 169 pins,
+each with the same text, and the same obstructions and header, and differ only in the order of
+the pins. The antenna figures of the pins (``ANTENNAPARTIALMETAL*`` and the like) follow the
+block's own wires to the port buffers, which each release routes anew, so the chip's antenna
+check must take the LEF of the release that it places.
+
+Figures below come from the run that the text names. Pin positions and straps were read from
+release 1.0's final DEF (R12). The floorplan stage and its layout data are unchanged since, so
+releases 1.1 and 1.2 place them as before, and the ECO and metal revisions leave all of them
+unchanged, which the ``frozen`` check of R24 compares.
 
 Views
 -----
@@ -166,84 +161,95 @@ constraints take from the built tree at every corner. That mean is over every re
 pin, macros and clock gates left out, midway between the early and late arrival with 5% OCV. It
 counts from the edge at the ``clk`` pin, which the constraints drive with a ``buf_4``.
 
-========  ===========  ===========  ===========  ===========================
-revision  ss (ns)      tt (ns)      ff (ns)      run
-========  ===========  ===========  ===========  ===========================
-base      4.826        2.663        1.731        R22 sign-off, 22,997 pins
-ECO       4.838        2.669        1.735        R22 sign-off, 23,001 pins
-========  ===========  ===========  ===========  ===========================
+============  ===========  ===========  ===========  ===========================
+revision      ss (ns)      tt (ns)      ff (ns)      run
+============  ===========  ===========  ===========  ===========================
+base          4.800        2.639        1.717        R24 sign-off, 23,059 pins
+truncation    4.805        2.642        1.718        R24 sign-off, 23,063 pins
+metal         4.800        2.639        1.717        R24 sign-off, 23,059 pins
+============  ===========  ===========  ===========  ===========================
 
-Release 1.0.1 had 6.512, 3.586 and 2.365 ns (base). At ss the mean is 50% of the period. The
+Release 1.0.1 had 6.512, 3.586 and 2.365 ns (base). At ss the mean is half the period. The
 chip's tree must clock the port registers of the storage controller and of the inverse-transform
 block this much later than it delivers the edge to the ``clk`` pin, at each corner, or the budgets
-of 6.25 ns and 4.3 ns no longer hold. Inside the block every port register is within 0.381 ns of
-the mean in ``func`` and 0.588 ns in ``shift`` at ss in the base revision, and within 0.353 ns
-and 0.595 ns in the ECO revision (R22). The output data registers stand about 0.38 ns before the
-mean and the stream input registers after it.
+of 6.25 ns and 4.3 ns no longer hold.
+
+Inside the block the port registers stand within these offsets of the mean at ss, from the
+``clocks`` check of sign-off on the 1.2 layouts (R25, on layouts equal to R24's):
+
+============  ==========  ===========  ==============================================
+revision      ``func``    ``shift``    register furthest from the mean
+============  ==========  ===========  ==============================================
+base          0.321 ns    0.594 ns     ``u_merger.u_fifo.out_last_q`` 0.321 ns early
+                                       (``func``), scan chain 0's first flop 0.594 ns
+                                       late (``shift``)
+truncation    0.322 ns    0.589 ns     the same registers
+metal         0.321 ns    0.594 ns     the same registers
+============  ==========  ===========  ==============================================
+
+The output registers stand about 0.32 ns before the mean at ss.
 
 Make-up of the insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make clock-breakdown`` traces the clock path of the earliest and the latest register of the
 final database back to the ``clk`` pin and splits its arrival into stages, at ss, tt and ff. A
-wire counts with the cell that drives it. The figures below come from that target on the final
-database of the record build of R22, with the parasitics that sign-off extracted there::
+wire counts with the cell that drives it. The figures below come from that target on the base
+revision's final database in R25, whose layout equals R24's, with the parasitics that sign-off's
+``clocks`` check extracted there (``CLOCK_SPEFS`` naming the three SPEF files of that run). The
+target gives a register mean of 4.800, 2.639 and 1.717 ns, sign-off's figures. Its earliest and
+latest register are those of ss.
 
-    make clock-breakdown CLOCK_SPEFS="ss=build/signoff/full/parasitics/ss_100C_1v60.spef \
-        tt=build/signoff/full/parasitics/tt_025C_1v80.spef ff=build/signoff/full/parasitics/ff_n40C_1v95.spef"
-
-The target gives a register mean of 4.826, 2.663 and 1.731 ns, sign-off's figures. Its earliest
-and latest register are those of ss.
-
-Latest register, ``g_lane[0].u_lane.tag_q[13]`` at (112.9, 1282.5) um:
+Latest register, ``g_lane[4].u_lane.tag_q[6]`` at (2432.7, 1179.1) um:
 
 ========================================  =====  ========  ========  ========
 stage                                     cells  ss (ns)   tt (ns)   ff (ns)
 ========================================  =====  ========  ========  ========
-``clk`` pin to the root buffer            0      0.139     0.082     0.057
-root buffer and lane feed                 3      1.921     1.105     0.720
-clock gates (lane, then register group)   2      0.817     0.392     0.227
-repeaters between the two gates           3      1.706     0.965     0.630
-leaf buffers and wire to the register     2      0.947     0.535     0.344
-arrival                                   10     5.530     3.078     1.977
+``clk`` pin to the root buffer            0      0.140     0.082     0.057
+root buffer and lane feed                 3      1.701     0.959     0.629
+clock gates (lane, then register group)   2      0.681     0.325     0.200
+repeaters between the two gates           3      1.478     0.826     0.535
+leaf buffers and wire to the register     3      1.477     0.803     0.502
+arrival                                   11     5.477     2.995     1.922
 ========================================  =====  ========  ========  ========
 
-Earliest register, ``u_merger.u_fifo.store_q[10][87]`` at (2994.8, 1456.6) um, outside the lanes:
+Earliest register, ``g_lane[3].u_lane.u_fifo.word_q[39][3]`` at (2429.0, 1997.8) um, which its
+register-group gate drives directly:
 
 ========================================  =====  ========  ========  ========
 stage                                     cells  ss (ns)   tt (ns)   ff (ns)
 ========================================  =====  ========  ========  ========
-``clk`` pin to the root buffer            0      0.139     0.082     0.057
-trunk repeaters                           7      3.520     1.963     1.281
-register-group clock gate                 1      0.366     0.177     0.109
-leaf buffer and wire to the register      1      0.307     0.164     0.108
-arrival                                   9      4.332     2.386     1.555
+``clk`` pin to the root buffer            0      0.140     0.082     0.057
+root buffer and lane feed                 2      1.330     0.749     0.495
+clock gates (lane, then register group)   2      0.901     0.439     0.263
+repeaters between the two gates           5      1.870     1.052     0.699
+arrival                                   9      4.241     2.321     1.513
 ========================================  =====  ========  ========  ========
 
-The two paths set the spread of 1.198 ns at ss over all registers. What sets the figure:
+The two paths set the spread of 1.236 ns at ss over all registers. What sets the figure:
 
 * Depth. Each cell with the wire that it drives costs 0.3 to 0.8 ns at ss, and the wire itself
-  under 0.05 ns a hop. The ratio between the corners (4.83 : 2.66 : 1.73) is that of the cells'
+  under 0.07 ns a hop. The ratio between the corners (4.80 : 2.64 : 1.72) is that of the cells'
   delay.
 * Lane feeds. Each lane gate is fed from the root buffer through clkbuf_16 repeaters of its own,
-  one every 1500 um, rather than through the tree builder's trunk, which also serves the
-  registers outside the lanes. Lane 0's gate, at the west end, is two repeaters from the root.
+  rather than through the tree builder's trunk, which also serves the registers outside the
+  lanes. Lane 3's gate is one repeater from the root and lane 4's, further east, two.
 * Slew. The builder aims at 0.22 ns at the registers at ss, as sign-off allows 150 ps at tt on a
-  register clock pin (147 ps reached). Each cell therefore drives few loads, and a lane's tree
-  under its gate is three to four repeaters deep.
+  register clock pin (141.9 ps reached, R24). Each cell therefore drives few loads, and both registers above sit five
+  and six repeaters below their lane's gate, besides the register-group gate.
 * Clock gates. Each register below a gate passes two integrated clock gates (``sdlclkp``), the
-  lane's gate and the gate that synthesis infers for its register group, 0.35 to 0.50 ns each at
+  lane's gate and the gate that synthesis infers for its register group, 0.31 to 0.54 ns each at
   ss.
 * Wire RC. The make-up reads sign-off's own parasitics here, and ``make parasitics`` writes SPEF
   files from the same extraction, so its mean equals sign-off's.
-* The first 0.139 ns at ss is the wire from the ``clk`` pin to the root buffer, timed with the
+* The first 0.140 ns at ss is the wire from the ``clk`` pin to the root buffer, timed with the
   ``buf_4`` that the constraints put at the pin. The chip's own driver replaces it.
 
 Release 1.0.1's tree had 18 cells to every register and a mean of 6.512 ns (R20). The goal of
 4.5 ns at ss was met only by trees over the power targets or with a failing check (R21).
 
-The ECO hangs its four new registers on existing leaves and leaves the tree as it was, so its
-make-up is the base's.
+The truncation revision hangs its four new registers on existing leaves and the metal revision
+changes no cell, so both leave the tree as it was and their make-up is the base's.
 
 Reset
 -----
@@ -252,23 +258,33 @@ Reset
 It reaches only the block's two-flop synchronizer, so the chip needs no timing relation between
 ``rst_n`` and ``clk``. The release passes the synchronizer and a stage flop in each region, and
 the logic leaves reset at the third rising edge after ``rst_n`` rises.
-``s_axis_tready`` rises at the fourth edge at the earliest. After reset every lane clears both of
+``s_axis_tready`` rises at the fourth rising edge after ``rst_n`` rises. After reset every lane clears both of
 its banks (512 cycles) before it takes a segment.
 
 Test
 ----
 
-Sixteen scan chains of mux-D flops run from ``scan_in[i]`` to ``scan_out[i]``. They hold 1,437 to
-1,438 flops each in the base revision (22,997 flops, R12) and 1,437 to 1,441 in the ECO revision
-(23,001 flops, R17), since the four truncation flops join one chain. The SRAM macros have no
-built-in test and are not on the chains.
+Sixteen scan chains of mux-D flops run from ``scan_in[i]`` to ``scan_out[i]``. The chains of
+the 1.2 netlists, traced by the project's scan test on the final netlist of each revision (R25,
+on layouts equal to R24's), hold:
+
+============  ==========  ===============  ==============  ===============
+revision      scan flops  flops a chain    load (cycles)   scan test shift
+============  ==========  ===============  ==============  ===============
+base          23,059      1,437 to 1,443   1,443           2,910 cycles
+truncation    23,063      1,437 to 1,444   1,444           2,912 cycles
+metal         23,059      1,437 to 1,443   1,443           2,910 cycles
+============  ==========  ===============  ==============  ===============
+
+The 62 spare flops are stitched into the chains, and the truncation revision's four truncation
+flops join one chain. Loading every chain takes as many shift cycles as its longest chain holds
+flops. The SRAM macros have no built-in test and are not on the chains.
 
 To shift, the chip holds ``scan_en`` = 1 and ``test_mode`` = 1 and clocks ``clk`` at 25 MHz.
 ``test_mode`` holds the internal reset released and the memories deselected. The block's shift
-budgets are 20 ns on ``scan_in`` and on ``scan_out``, half the shift period. ``scan_out`` is 0 while ``scan_en`` is low. Loading every chain takes 1,438 cycles
-in the base revision and 1,441 in the ECO revision. The project's own scan test shifts through
-every chain of the final netlist (2,900 cycles in R12, 2,906 in R17). It does not simulate a
-capture cycle.
+budgets are 20 ns on ``scan_in`` and on ``scan_out``, half the shift period. ``scan_out`` is 0
+while ``scan_en`` is low. The project's own scan test shifts through every chain of the final
+netlist. It does not simulate a capture cycle.
 
 In ``func`` both ``scan_en`` and ``test_mode`` must be held at 0.
 
@@ -303,8 +319,9 @@ What the chip must provide
 * Placement in R0, with met1 to met4 left free over the block, and the met5 straps continued.
 * A feed at both ends of every met5 strap, with the chip grid's own drop on top of the block's.
 * ``clk`` at 104 MHz in ``func`` and 25 MHz in ``shift``, with the port registers of the storage
-  controller and the inverse-transform block clocked 4.826 ns (ss), 2.663 ns (tt) and 1.731 ns
-  (ff) after the edge at the ``clk`` pin (4.838, 2.669 and 1.735 ns for the ECO revision).
+  controller and the inverse-transform block clocked 4.800 ns (ss), 2.639 ns (tt) and 1.717 ns
+  (ff) after the edge at the ``clk`` pin for the base and metal revisions, and 4.805, 2.642 and
+  1.718 ns for the truncation revision.
 * Stream timing within the budgets, counted from that mean arrival: the storage controller drives
   ``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tlast`` and samples ``s_axis_tready`` with
   6.25 ns of the period, the inverse-transform block has 4.3 ns on ``m_axis_*``, and the flags

@@ -2,7 +2,10 @@ Zerotree decoder interface
 ==========================
 
 The decoder takes packets on a 32-bit AXI4-Stream slave and returns decoded blocks on a 64-bit
-AXI4-Stream master. Both streams run on ``clk``. Every output port comes straight from a flop.
+AXI4-Stream master. Both streams run on ``clk``. Every stream and flag output comes straight from
+a flop, except ``m_axis_tdata`` in the truncation revision, which passes the half-step logic after
+the output data registers (``doc/eco.rst``, Output merger). Each ``scan_out`` bit passes a gate
+with ``scan_en`` after the last flop of its chain.
 
 Ports
 -----
@@ -75,7 +78,7 @@ Scene end
   rises and stays high until the next accepted configuration or reset.
 
 Unknown packet
-  The packet is dropped through its last word and flag 0 is set.
+  The packet is dropped through its last word and flag 0 is set. It is no barrier.
 
 A configuration or scene-end packet longer than one word takes its fields from the first word and
 takes effect as usual. The other words are dropped after that, and flag 3 is set, so a long
@@ -87,6 +90,8 @@ the first packet.
 Flags and interrupt
 -------------------
 
+Flag ``i`` is bit ``i`` of ``err_flags``.
+
 ====  =======================================================
 flag  set by
 ====  =======================================================
@@ -97,8 +102,29 @@ flag  set by
 ====  =======================================================
 
 Flags are sticky. ``irq`` is high while any flag is set or after a scene end has completed.
-Flags and ``irq`` are cleared by reset and by an accepted configuration, and a flag set in the
-same cycle as that clear stays set.
+Flags and ``irq`` are cleared by reset and by an accepted configuration.
+
+Packets take effect in stream order. The decoder takes the first word of each packet in the
+order of the stream, and the packet's flags, a configuration's settings and clear, and a scene
+end's ``irq`` change at the rising edge where that word is taken. Segments go to the lanes in
+stream order, and their blocks leave in the order in which the lanes finish them (Output).
+
+* An unknown packet or a segment with no payload sets its flag at the rising edge after its
+  first word is accepted. When earlier words are still held in the input registers, behind a
+  waiting configuration or scene end or a segment waiting for room in a lane, the flag is set at
+  the edge after the last of them is taken. A held unknown packet keeps ``s_axis_tready`` low
+  until the edge before its flag. A held segment with no payload can wait with
+  ``s_axis_tready`` high.
+* A configuration or scene end takes effect, with its flags, its clear and ``irq``, at the
+  second rising edge after the last beat of the earlier blocks is accepted, or at the edge after
+  its first word is accepted if that is later. A segment whose payload runs on past its block
+  holds it further, until its lane has dropped the last word. Configurations and scene ends that
+  follow one another closely take effect one an edge, in stream order.
+* Flag 3 of a long configuration or scene end is set at the edge where the packet takes effect,
+  the edge of a configuration's own clear, and stays set. The words after the first change
+  nothing.
+
+An accepted configuration therefore clears the flags of every earlier packet and of no later one.
 
 Output
 ------
@@ -120,8 +146,8 @@ Reset
 ``rst_n`` must be held low for at least four cycles of ``clk``. Its assertion clears every
 control register at once. Its release passes the two-flop synchronizer and one local stage
 flop in each region, so the logic leaves reset at the third rising edge after ``rst_n`` rises.
-``s_axis_tready`` rises at the fourth rising edge at the earliest, so the first word can be
-accepted at the fifth. After reset each lane clears both
+``s_axis_tready`` rises at the fourth rising edge after ``rst_n`` rises, so the first word can
+be accepted at the fifth. After reset each lane clears both
 of its banks (512 cycles) before it takes a segment, so the first packet may be accepted at once
 but a segment waits until a lane is free. ``m_axis_tvalid``, ``irq`` and ``err_flags`` are low
 from the assertion of reset until the logic sends or flags something.

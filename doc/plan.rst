@@ -33,6 +33,12 @@ sizing parameter              ``LANES``, 3 to 5
 throughput figure             ``FIGURE decision_rate_pct N``, printed by the workload run
 ============================  ==============================================================
 
+The decision rate is the binary decisions of all blocks, as the model counts them, over
+``LANES`` x the cycles from the first word accepted to the last beat accepted. It is measured on
+the workload: one configuration (``L`` = 4, ``P`` = 12, every lane enabled), 8 x ``LANES``
+segments of 64 words each, header included, and a scene end, with both streams at full rate.
+The goal is at least 85%.
+
 Block geometry
 --------------
 
@@ -512,7 +518,8 @@ Sizes and margins
   the strap lattice with that much (1305.60 um) gives a die of 3075.60 x 2050.40 um, or
   6.306 mm2 (6,306,210 um2), with 54.6% of the free core in cells (run R08). The flow now holds
   the row spacing, so later netlists keep the die.
-* Segment FIFO: 64 words, the design segment length, so a lane never holds the stream while
+* Segment FIFO: 64 words, the design segment length with its header word, which the FIFO holds
+  as well, so a lane never holds the stream while
   others wait. With a segment of ``S`` words and a FIFO of ``F`` the number of busy lanes is about
   ``S / (S - F)``.
 * Output FIFO: 16 beats, the credit loop of 12 cycles plus one, with three to spare.

@@ -13,7 +13,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -38,17 +38,18 @@
+@@ -41,17 +41,18 @@
  A packet is a run of words that ends with ``s_axis_tlast``. Bits 31 to 28 of its first word give
  its type.
  
@@ -43,7 +43,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Reserved bits are ignored. Senders write 0 into them and into the truncation field. The
  truncation field counts the low bitplanes to drop, so 0 means no truncation, and the base
-@@ -74,6 +75,10 @@
+@@ -77,6 +78,10 @@
    A scene end is a barrier as well. Once every block of every earlier segment has left, ``irq``
    rises and stays high until the next accepted configuration or reset.
  
@@ -52,9 +52,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +  and changes nothing else, so a sender may place it anywhere between packets.
 +
  Unknown packet
-   The packet is dropped through its last word and flag 0 is set.
+   The packet is dropped through its last word and flag 0 is set. It is no barrier.
  
-@@ -90,7 +95,7 @@
+@@ -95,7 +100,7 @@
  ====  =======================================================
  flag  set by
  ====  =======================================================

@@ -127,5 +127,11 @@ On the same build, for the integration notes:
 * ``make clock-breakdown`` on the base with the SPEF files of that ``clocks`` run: mean 4.800 ns
   at ss, earliest register 4.241 ns, latest 5.477 ns.
 
+The interface document's part of ``eco/fill.patch`` was then written again for a new context
+line. ``make THREADS=8 metal-gds metal-src`` copied and patched the sources anew, and the patched
+sources' synthesis ran again, since ``make metal-scan-test`` had last run it with other threads.
+Its netlist left the metal stage's inputs as they were, so the stage did not run, and
+``8_metal.def`` is still ``9d9b1cdd...``.
+
 Not run: a whole sign-off run of any revision (the layouts are R24's), ``make pictures`` (the
 layout pictures of R24 come from the same DEF files) and CI.
