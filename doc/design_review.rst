@@ -93,7 +93,7 @@ Findings
      - medium
      - A lane's region is its band slice plus its gaps, with cell and track budgets.
      - R08: the block routes from the 55% start; R12: region utilization 59.9 to 70.9% after
-       placement and the channel usage map of the final database
+       placement; R25: the channel usage map of release 1.2's final base database
    * - R-1
      - After truncation, or with a damaged segment, a lane needs more or fewer words than its segment
        has, and can wait for words that never come.
