@@ -118,8 +118,8 @@ stream order, and their blocks leave in the order in which the lanes finish them
 * A configuration or scene end takes effect, with its flags, its clear and ``irq``, at the
   second rising edge after the last beat of the earlier blocks is accepted, or at the edge after
   its first word is accepted if that is later. A segment whose payload runs on past its block
-  holds it further, until its lane has dropped the last word. Configurations and scene ends that
-  follow one another closely take effect one an edge, in stream order.
+  holds it further, until its lane has dropped the last word. Packets held behind one another
+  take effect one an edge, in stream order.
 * Flag 3 of a long configuration or scene end is set at the edge where the packet takes effect,
   the edge of a configuration's own clear, and stays set. The words after the first change
   nothing.
