@@ -34,8 +34,7 @@ A clean clone of ``744c66d``, with ``build`` a link to an empty folder, built th
 (``make THREADS=8 gds``, then ``make THREADS=8 eco-gds eco-src`` and ``make THREADS=8 metal-gds
 metal-src``). Taking the usage table out of the route stage changed no stage output. The final
 DEF files equal R24's byte for byte (base ``211f432a...``, ECO ``99b49c24...``, metal
-``9d9b1cdd...``), so R24's sign-off runs stand for these layouts, and no whole sign-off run was
-made. The clone was then brought to ``618e361``, which changes only the report script, and ran
+``9d9b1cdd...``), so R24's sign-off runs stand for these layouts. The clone was then brought to ``618e361``, which changes only the report script, and ran
 ``make THREADS=8 layout-reports``.
 
 The global route of the final database, from ``build/pnr/logs/channel_usage.log``::
@@ -127,11 +126,71 @@ On the same build, for the integration notes:
 * ``make clock-breakdown`` on the base with the SPEF files of that ``clocks`` run: mean 4.800 ns
   at ss, earliest register 4.241 ns, latest 5.477 ns.
 
+Interface statements
+--------------------
+
+The statements on flags, ``irq``, barriers and reset in ``doc/interface.rst`` were checked against
+the RTL by reading it and by short directed simulations of the base RTL in a scratch testbench,
+which is not in the repository. Each run waited 600 cycles after reset, drove the input at full
+rate and held ``m_axis_tready`` high. Edge numbers count rising edges from the start of a run.
+A word is accepted at the edge of its transfer, and a flag set at an edge shows just after it.
+
+* Each flag is bit ``i`` of ``err_flags``: an unknown packet accepted at edge 609 gave ``0001``
+  at edge 610, and a rejected configuration, a segment with no payload and a three-word scene
+  end added bits 1, 2 and 3 in turn.
+* An unknown packet stream (4, 1 and 2 words, with a configuration between them) kept
+  ``s_axis_tready`` high throughout. The type 15 packet accepted at edge 613 set flag 0 at 614,
+  the configuration accepted at 614 cleared it at 615, and the type 7 packet after it set flag 0
+  again at 616.
+* ``irq`` after a scene end rose at the second edge after the last beat (8120 to 8122, and 3875
+  to 3877). Barriers queued back to back took effect at 8122, 8123, 8124, 8126 and 8128.
+* A long configuration set flag 3 at the edge of its own clear, and its later words changed
+  nothing.
+* An unknown packet held behind a waiting scene end set its flag one edge after the scene end
+  took effect. A segment with no payload held behind segment words waiting for a lane waited
+  with ``s_axis_tready`` high and set flag 2 at edge 3528, after acceptance at 771.
+* A configuration behind a 1,501-word segment took effect 66 edges after it was accepted, once
+  the lane had dropped the rest of the payload, 1,231 edges after the last beat.
+* ``s_axis_tready`` rose at the fourth rising edge after ``rst_n`` rose, for ``rst_n`` rising at
+  six phases of the clock.
+* The lane's segment FIFO takes the header word: a 64-word segment made 64 writes, and the
+  workload's 64-word segments hold the header. The workload run gave 31,376 cycles and a
+  decision rate of 93.7% (146,994 decisions).
+
 The interface document's part of ``eco/fill.patch`` was then written again for a new context
 line. ``make THREADS=8 metal-gds metal-src`` copied and patched the sources anew, and the patched
 sources' synthesis ran again, since ``make metal-scan-test`` had last run it with other threads.
 Its netlist left the metal stage's inputs as they were, so the stage did not run, and
 ``8_metal.def`` is still ``9d9b1cdd...``.
 
-Not run: a whole sign-off run of any revision (the layouts are R24's), ``make pictures`` (the
-layout pictures of R24 come from the same DEF files) and CI.
+Whole run and CI
+----------------
+
+The clone was then brought to ``07fe1d0`` and ran ``make THREADS=8 signoff``. No layout stage ran
+again, and every own check passed (bench, random starts, scan shift and reset checks of the three
+netlists, route checks, both equivalence proofs of each revision, views with their check,
+``make compare-views``, the floorplan check, the planted faults, the power feeds, the metal
+layer XOR and planted stop). ``make layout-reports`` inside it drew a channel map equal to the
+committed one byte for byte.
+
+=============================  =================  =================  =================
+figure                         base               ECO                metal
+=============================  =================  =================  =================
+verdict                        SIGNOFF PASS,      SIGNOFF PASS,      SIGNOFF PASS,
+                               29 passed          30 passed          30 passed
+setup at ss, func              +0.0142 ns         +0.1291 ns         +0.0140 ns
+hold at ff, func               +0.0014 ns         +0.1003 ns         +0.0009 ns
+mean clock arrival at ss       4.800 ns           4.805 ns           4.800 ns
+clock network power            37.003 mW          37.058 mW          37.003 mW
+power on the workload          230.340 mW         230.460 mW         230.341 mW
+mutants                        100%               100%               96.7% (29 of 30)
+=============================  =================  =================  =================
+
+Every figure equals R24's. Not applicable: ``lock`` (the clone has no copy of the
+specification's lock beside it), ``rebuilt``, ``levels``, ``faults``, and ``frozen`` for the base.
+
+CI (``.ci/run`` from a clean clone of ``07fe1d0``, with an empty home folder and ``build`` in the
+clone): 12 passed, 0 failed, in about 20 minutes.
+
+Not run: ``make pictures`` (the layout pictures of R24 come from the same DEF files) and the
+release bars.
